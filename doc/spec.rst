@@ -271,3 +271,239 @@ applied step *d*, the residual energy is the exact sum over the pass's points of
 which is never negative. The quality figure is floor(*R* / (2\ :sup:`18` *g*)), limited to 65535. When the last pass
 without information follows a pass that solved, the figure of the solving pass is kept. A reply in which no pass
 solved reports 65535.
+
+Result of a reply
+~~~~~~~~~~~~~~~~~
+
+A reply's result carries the *tau* and *A* after the solve of pass 3, the quality figure, the flags of pass 3, and
+the saturation and no-information marks, in the beats given by the interface document. The reported time is
+``timestamp * 64 + tau``.
+
+Number ranges
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - quantity
+     - range and width
+   * - interpolator sum *acc*
+     - at most 65,535 x 28,092 in magnitude, 32 bits signed
+   * - point *y*
+     - -32,768 to 32,767
+   * - product term, weighted
+     - at most 2\ :sup:`30` x 4 = 2\ :sup:`32` in magnitude
+   * - sums *a* to *g* over 384 points
+     - below 2\ :sup:`41`, held in 48 bits signed
+   * - residual *r*
+     - \|r\| < 163,840, 19 bits signed
+   * - energies *E* and *H* over 12 points
+     - below 2\ :sup:`39`, held in 40 bits
+   * - normalized sums
+     - 18 bits signed, products 36 bits, *det*, *na* and *nt* 38 bits signed
+   * - *tau*
+     - -132 to +132 in 1/64 sample (about +-2.06 samples)
+   * - *dtau*
+     - -511 to +511 before the *tau* limit, so the applied step lies within -264 to +264
+   * - quality integer *R*
+     - below 2\ :sup:`92`
+
+Schedule and throughput
+-----------------------
+
+The interpolator takes 24\ *n* cycles for a reply of *n* pulses, with no gap. A lane takes
+3(24\ *n* - 1 + *L* + *S*) + 24\ *n* + *L* cycles, 1,591 for *n* = 16, and starts the next reply's pass 0 directly
+after the last accumulate of pass 3 when its other buffer is full. With four lanes taking replies in turn, a sustained
+stream of 16-pulse replies is answered at one reply each 398 cycles, and the interpolator is busy 97% of the time.
+Capture needs 144 window beats for a 16-pulse reply, so the window link is busy 36% of the time.
+
+The two dividers and the normalization fit inside *S* as follows, counted from the last accumulate of a pass at
+cycle 0: normalization in cycle 1, the three product pairs issued in cycles 2 to 4 on two pipelined 18x18
+multipliers, *na* and *nt* ready in cycle 6 and *det* in cycle 7, the *dtau* divider from cycle 7 at two quotient
+bits a cycle (five cycles), the *tau* update in cycle 12 and the first template read of the next pass in cycle 14.
+The *A* divider runs from cycle 8 for eight cycles and is done before the first residual at cycle 18.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 22 38
+
+   * - instance
+     - port 0
+     - port 1
+     - contents
+   * - ``u_raw_mem``
+     - capture writes
+     - interpolator reads
+     - three reply slots of 144 words (432 of 512 words)
+   * - ``u_win_mem_k``, k = 0 to 3
+     - interpolator writes one point under a byte mask
+     - lane *k* reads
+     - two buffers of 192 words, selected by address bit 8
+   * - ``u_tmpl_mem_0``, ``u_tmpl_mem_1``
+     - lane 2\ *j* reads, template writes while idle
+     - lane 2\ *j* + 1 reads
+     - the template at 512 positions, the same in both
+
+Every SRAM gives its read data after the falling edge of the clock, so the data reach their capture register in half
+a cycle. The capture registers sit within 100 um of the data pins with no logic in front of them, because the data
+outputs allow at most 27.56 fF and a capture register 150 um away would load a pin with about 30 fF at maximum RC.
+Template writes reach port 0 of both template SRAMs and are accepted only while the engine is stopped and idle, so they
+never meet a lane's read.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - domain
+   * - ``clk``
+     - port at the southwest corner
+     - 12.195 ns (82 MHz)
+     - everything but the ring node
+   * - ``ring_clk``
+     - port on the south edge
+     - 100 ns (10 MHz), asynchronous to ``clk``
+     - ring node
+   * - shift
+     - both clock ports
+     - 40 ns (25 MHz)
+     - every scan chain
+
+The block has two modes, functional (``func``) and scan shift (``shift``). In ``shift`` mode ``scan_en`` and
+``test_mode`` are 1. Full scan covers every flop in nine chains, eight on ``clk`` and one on ``ring_clk``, stitched by
+location in layout. Every clock gate (``sky130_fd_sc_hd__sdlclkp``) takes ``scan_en`` as its test enable. The lanes,
+the interpolator and the residual unit each have their own clock gate. In test mode the reset synchronizers are bypassed
+so that ``rst_n`` and ``ring_rst_n`` reach the flops directly.
+
+The effect of each reset, alone and together, and its minimum length are given in the interface document (Resets).
+Register accesses cross between the clocks through a four-phase request and acknowledge handshake. The request, the
+acknowledge and the core's active flag pass through two-flop synchronizers. The address, write flag and data from the
+ring node and the read data and status from the core are held stable while the request or acknowledge is high, and
+are sampled only behind the synchronized handshake. The address and data registers of the ring node have no reset.
+
+Floorplan
+---------
+
+The block needs about 0.5 mm\ :sup:`2` of standard cells (38,000 cells) and 1.99 mm\ :sup:`2` of SRAM (seven macros
+of 683.1 x 416.54 um). At 46% starting utilization the core is 5.4 mm\ :sup:`2`, and a 3:2 outline gives a core of
+about 2,850 x 1,900 um. Data flow from west to east.
+
+Each lane sits in a band between its window SRAM and its template SRAM, so both of its half-cycle read paths stay
+inside the band. Lanes 0 and 1 share column A and lanes 2 and 3 column B, each column stacked from south to north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column A (x about 1,100 um) and column B (x about 1,980 um)
+     - y (um)
+     - orientation
+     - faces
+   * - window SRAM of lane 0 or 2
+     - 60 to 477
+     - R0
+     - port 0 to a south channel (interpolator writes), port 1 up to the lane
+   * - lane 0 or 2 band
+     - 477 to 740
+     -
+     -
+   * - template SRAM 0 or 1
+     - 740 to 1,157
+     - R0
+     - port 0 down to lane 0 or 2, port 1 up to lane 1 or 3
+   * - lane 1 or 3 band
+     - 1,157 to 1,440
+     -
+     -
+   * - window SRAM of lane 1 or 3
+     - 1,440 to 1,857
+     - MX
+     - port 1 down to the lane, port 0 to a north channel
+
+The west third holds capture next to the link pins, the raw SRAM, the interpolator, the scheduler, the registers, and
+the ring node near the ring pins on the south edge. The interpolator's write bus runs in the north and south channels
+to the four window SRAMs, registered at the interpolator and again where it enters each column. Each column blocks
+met1 to met4 except at its lane bands and channels, so the residual unit and the result ordering sit in the gap
+between the columns at mid-height, where every lane band meets it. Only finished results cross column B, registered,
+through the lane 3 band to the result link's output registers at the east edge. The northeast corner beyond column B
+holds no registers, because it is the farthest point from the clock entry.
+
+Port 1 of each SRAM has its data pins on the top edge but ``addr1[6:2]`` low on the right edge and ``addr1[8:7]`` on
+the bottom edge at the right corner. The address register of each port-1 reader therefore sits at that corner, and
+the tracks along each macro's right side are kept for it. Rows in the channels are at least 14 um tall or left empty,
+because shorter rows get no tap cells.
+
+Pins follow the interfaces: the detector links on the west edge, the result link on the east edge, the ring and scan
+ports on the south edge, and ``clk`` and ``rst_n`` at the southwest corner, beside the detector and the chip's clock
+root.
+
+Power grid
+----------
+
+The grid has met1 rails, met4 straps and met5 straps, with a met5 grid over each SRAM tied to its met4 supply pins
+(``vccd1`` and ``vssd1``). Signals use met1 to met4. Power enters at both ends of every met5 strap on the west and
+east edges, and sign-off takes those points as its sources. Each SRAM is taken at 3 mW for the static drop, which
+must stay within 3% of the supply on each rail at ss.
+
+Clock tree
+----------
+
+The clock enters at the southwest corner. The northeast corner holds no registers, so the farthest sinks (lane 3,
+window SRAM 3 and the east output registers) lie about 4.1 mm away by Manhattan distance. At ss a ``clkbuf_16``
+driving 1 mm of double-width met4 (about 0.2 pF) takes about 0.5 ns, so the longest branch costs about 2.1 ns of trunk
+and 0.9 ns of two leaf levels, about 3.1 ns with OCV against the 3.5 ns limit. A buffered trunk on met3 and met4, at
+double width and spacing, therefore runs from the corner along the shortest routes, and each region (west third,
+column A, the gap, column B, east edge) takes its branch where the trunk passes it, padded to the longest branch. A
+tap at the centre of the die would make the west sinks the farthest (5.7 mm, about 3.9 ns) and is not used. The tree
+builder drives the leaves below the designed taps. The SRAM clock pins are balanced against the register leaves,
+because the hold margin of the SRAM inputs and of the port registers depends on it.
+
+Timing budget
+-------------
+
+Setup is timed at ss, 1.60 V, 100 C with 0.37 ns uncertainty and 5% OCV (10% on the SRAMs, whose only timing view is
+typical). Hold is timed at ss and ff with 40 ps uncertainty. The maximum transition is 1.5 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - path
+     - budget
+   * - input port to first register
+     - 12.195 - 4.9 - 0.37, about 6.9 ns less OCV. Each input is registered at the west edge with no logic in front
+   * - register to output port
+     - about 5.7 ns less OCV, from registers at the east edge (result link) or the west edge (ready outputs)
+   * - SRAM read to capture register
+     - 6.1 ns from the falling edge, less about 0.5 ns of access (plus the 10% derate) and 0.37 ns
+   * - register to SRAM input
+     - a full cycle
+   * - accumulate
+     - one cycle, about 5 ns at ss
+   * - multipliers
+     - two stages
+   * - ring ports
+     - 45 ns of the 100 ns ring period
+   * - crossings between the clocks
+     - at most 12.195 ns, bounded with the clock latencies ignored, with no hold check
+   * - clock
+     - insertion at most 3.5 ns and skew at most 0.7 ns at ss, port registers within 500 ps of the mean arrival
+
+The SRAM address and mask pins carry a 0.04 ns slew limit in the macro's timing view that no cell can meet. The flow
+works from a copy of the view without that limit, and the sign-off configuration lists those pins with this reason.
+Hold buffers stay under 8% of the cell area.
+
+Revisions
+---------
+
+The base revision closes at the figures above. The stepping's revision is an ECO on the routed base database with
+60 ps of hold uncertainty and a 1.0 ns transition limit. It changes no logic, keeps the clock tree and every flop,
+adds, resizes or moves cells by at most 10 um, touches at most 4% of the instances and keeps setup met. The base layout
+leaves whitespace near the hold-critical endpoints (SRAM inputs and port registers) for it.
