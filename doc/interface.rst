@@ -338,11 +338,16 @@ packet, in consecutive ``ring_clk`` cycles, and 0 for at least one cycle between
 The node stores a whole packet, and then sends it on ``ring_out`` in eight consecutive cycles with
 ``ring_out_valid`` at 1. It serves a packet whose node number is 0, whose done bit is 0 and whose check byte is right:
 it performs the access, then returns the packet with the done bit set, the read data (for a read), the status and a
-new check byte. Any other packet is passed on unchanged. A packet that starts while the node still holds one is
-dropped, and the overrun bit is set in the status of the packet that it holds.
+new check byte. Any other packet is passed on unchanged, reserved bits included. A packet that starts while the
+node still holds one (from its first byte until the held packet starts to leave) is dropped, and the overrun bit is
+set in the status of the held packet if the node serves it. Once the held packet has started to leave, a new packet
+is received normally behind the outgoing bytes. Bytes after the eighth while ``ring_in_valid`` stays 1 are ignored
+until it falls.
 
 A register access is carried to the core through a four-phase request and acknowledge handshake. It has no effect and
 returns status bit 0 when the core is in reset as the node starts it, or when the core enters reset before it ends.
+An access abandoned before the core's acknowledge returns its data bytes unchanged. A read whose acknowledge has
+arrived returns its data, with status bit 0 if the core entered reset after the acknowledge.
 While ``ring_rst_n`` is applied the node drives ``ring_out_valid`` to 0 and reads nothing.
 
 Registers
@@ -384,12 +389,12 @@ Registers are 32 bits wide. Bits not listed read as 0 and ignore writes. Every r
    * - 0x04
      - ``WEIGHT_CFG``
      - RW
-     - 0x321
+     - 0x421
      - bits 3:0, 7:4 and 11:8 are the weight shifts *k1*, *k2* and *k3* (0 to 15)
    * - 0x05
      - ``ENERGY_FLOOR``
      - RW
-     - 0x10000
+     - 0x40000
      - energy floor *F* of the weight test
    * - 0x06
      - ``REPLY_COUNT``
