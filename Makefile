@@ -1,0 +1,96 @@
+# TOA engine build
+
+SHELL := /bin/bash
+BUILD_DIR := $(CURDIR)/build
+STAGE_DIR ?= $(BUILD_DIR)/flow
+ORFS_DIR ?= $(BUILD_DIR)/orfs
+RTL_DIR ?= rtl
+SDC ?= constraints/toa_engine_func.sdc
+RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
+OPENROAD := openroad -exit -no_init
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(ORFS_DIR) RTL_DIR=$(abspath $(RTL_DIR)) SDC_FILE=$(abspath $(SDC))
+SYNTH_RESULTS := $(ORFS_DIR)/results/sky130hd/toa_engine/base
+SYNTH_REPORTS := $(ORFS_DIR)/reports/sky130hd/toa_engine/base
+
+export FLOW_STAGE_DIR := $(STAGE_DIR)
+export FLOW_SDC := $(abspath $(SDC))
+export FLOW_NETLIST := $(STAGE_DIR)/synth.v
+export QT_QPA_PLATFORM := offscreen
+
+# Run a stage when the content of its inputs changed
+# A stage's hash covers its own inputs and the hash of the stage before it, so
+# a change reruns that stage and every later one. Dates are not used, because
+# the checkout is laid anew while build/ is kept. Paths are hashed relative to
+# the project, so a checkout in another folder reuses the stages.
+# $(1) stage, $(2) previous stage, $(3) input files, $(4) command
+define run_stage
+	@mkdir -p $(STAGE_DIR)
+	@test -n "$(strip $(3))" || { echo "flow: $(1) has no input files"; exit 1; }
+	@hash=$$( { cat $(STAGE_DIR)/$(2).hash 2>/dev/null || echo "no $(2)"; sha256sum $(3); } | sha256sum | cut -d' ' -f1 ); \
+	if [ "$$(cat $(STAGE_DIR)/$(1).hash 2>/dev/null)" = "$$hash" ]; then \
+	  echo "flow: $(1) is up to date"; \
+	else \
+	  echo "flow: running $(1), log in $(STAGE_DIR)/$(1).log"; \
+	  rm -f $(STAGE_DIR)/$(1).hash; \
+	  start=$$(date +%s); \
+	  if ! ( $(4) ) > $(STAGE_DIR)/$(1).log 2>&1; then \
+	    tail -n 30 $(STAGE_DIR)/$(1).log; echo "flow: $(1) failed"; exit 1; \
+	  fi; \
+	  if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(STAGE_DIR)/$(1).log; then \
+	    echo "flow: $(1) failed, a constraint matches nothing"; exit 1; \
+	  fi; \
+	  grep -E '^(flow|[a-z_]+): ' $(STAGE_DIR)/$(1).log || true; \
+	  echo "flow: $(1) done in $$(( $$(date +%s) - start )) s"; \
+	  echo "$$hash" > $(STAGE_DIR)/$(1).hash; \
+	fi
+endef
+
+.PHONY: views synth floorplan pins taps pdn scan-replace global-place scan-stitch repair place cts-trial groute-trial
+
+views:
+	$(call run_stage,views,,flow/sram_views.tcl,tclsh flow/sram_views.tcl $(BUILD_DIR)/sram)
+
+# ORFS runs afresh whenever the hash differs, so its own date checks never decide.
+synth: views
+	$(call run_stage,synth,views,$(RTL_FILES) $(SDC) flow/config.mk flow/cell_count.tcl, \
+	  rm -rf $(foreach kind,results logs reports objects,$(ORFS_DIR)/$(kind)/sky130hd/toa_engine) && \
+	  $(ORFS) synth && \
+	  cp $(SYNTH_RESULTS)/1_2_yosys.v $(STAGE_DIR)/synth.v && \
+	  cp $(SYNTH_REPORTS)/synth_stat.txt $(STAGE_DIR)/synth_stat.txt && \
+	  $(OPENROAD) flow/cell_count.tcl)
+
+floorplan: synth
+	$(call run_stage,floorplan,synth,$(SDC) flow/setup.tcl flow/floorplan.tcl,$(OPENROAD) flow/floorplan.tcl)
+
+pins: floorplan
+	$(call run_stage,pins,floorplan,flow/pins.tcl,$(OPENROAD) flow/pins.tcl)
+
+taps: pins
+	$(call run_stage,taps,pins,flow/taps.tcl,$(OPENROAD) flow/taps.tcl)
+
+pdn: taps
+	$(call run_stage,pdn,taps,flow/pdn.tcl,$(OPENROAD) flow/pdn.tcl)
+
+scan-replace: pdn
+	$(call run_stage,scan_replace,pdn,flow/hook.tcl $(wildcard flow/scan_replace.tcl), \
+	  FLOW_FROM=pdn FLOW_HOOK=scan_replace $(OPENROAD) flow/hook.tcl)
+
+global-place: scan-replace
+	$(call run_stage,global_place,scan_replace,flow/global_place.tcl,$(OPENROAD) flow/global_place.tcl)
+
+scan-stitch: global-place
+	$(call run_stage,scan_stitch,global_place,flow/hook.tcl $(wildcard flow/scan_stitch.tcl), \
+	  FLOW_FROM=global_place FLOW_HOOK=scan_stitch $(OPENROAD) flow/hook.tcl)
+
+repair: scan-stitch
+	$(call run_stage,repair,scan_stitch,flow/repair.tcl flow/report_units.tcl,$(OPENROAD) flow/repair.tcl)
+
+place: repair
+	$(call run_stage,detail_place,repair,flow/detail_place.tcl,$(OPENROAD) flow/detail_place.tcl)
+
+cts-trial: place
+	$(call run_stage,cts_trial,detail_place,flow/cts_trial.tcl,$(OPENROAD) flow/cts_trial.tcl)
+
+groute-trial: cts-trial
+	$(call run_stage,groute_trial,cts_trial,flow/groute_trial.tcl,$(OPENROAD) flow/groute_trial.tcl)

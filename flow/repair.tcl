@@ -1,0 +1,21 @@
+# Placement repair
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/report_units.tcl
+load_stage scan_stitch
+check_constraints
+estimate_parasitics -placement
+
+# Buffer the ports
+buffer_ports -inputs -outputs
+
+# Repair slew, capacitance and fanout at ss
+# The margins leave room for the ECO's tighter transition limit.
+repair_design -slew_margin 20 -cap_margin 20
+
+# Repair setup at ss
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+
+report_stage_timing repair
+report_unit_paths 2000
+save_stage repair

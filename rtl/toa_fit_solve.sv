@@ -1,0 +1,293 @@
+// Fit solve
+
+module toa_fit_solve (
+  input  logic               clk,
+  input  logic               datapath_clk,
+  input  logic               rst_n,
+  input  logic               start,
+  input  logic               first_pass,
+  input  logic signed [47:0] sum_a,
+  input  logic signed [47:0] sum_e,
+  input  logic signed [47:0] sum_g,
+  input  logic signed [47:0] sum_s_ds,
+  input  logic signed [47:0] sum_y_s,
+  input  logic signed [47:0] sum_y_ds,
+  input  logic signed [8:0]  tau,
+  input  logic [15:0]        amp,
+  input  logic signed [35:0] shared_product,
+  output logic               shared_active,
+  output logic signed [17:0] shared_a,
+  output logic signed [17:0] shared_b,
+  output logic               busy,
+  output logic               decision_valid,
+  output logic               solved,
+  output logic               step_valid,
+  output logic signed [8:0]  tau_next,
+  output logic signed [9:0]  step,
+  output logic               clamped,
+  output logic               amp_valid,
+  output logic [15:0]        amp_next,
+  output logic signed [47:0] solved_a,
+  output logic signed [47:0] solved_c,
+  output logic signed [47:0] solved_e,
+  output logic signed [47:0] solved_u,
+  output logic signed [47:0] solved_v,
+  output logic signed [47:0] solved_g
+);
+
+  localparam int PHASES = 15;
+  localparam int TAU_LIMIT = 132;
+
+  logic [PHASES-1:0] phase;
+  logic              first;
+
+  logic signed [47:0] pass_a;
+  logic signed [47:0] pass_c;
+  logic signed [47:0] pass_e;
+  logic signed [47:0] pass_u;
+  logic signed [47:0] pass_v;
+  logic signed [47:0] pass_g;
+  logic [4:0]         shift_template;
+  logic [4:0]         shift_signal;
+
+  logic signed [17:0] norm_a;
+  logic signed [17:0] norm_c;
+  logic signed [17:0] norm_e;
+  logic signed [17:0] norm_u;
+  logic signed [17:0] norm_v;
+  logic signed [6:0]  scale;
+
+  logic signed [17:0] mul0_a;
+  logic signed [17:0] mul0_b;
+  logic signed [35:0] product0;
+  logic signed [36:0] difference;
+
+  logic signed [36:0] det;
+  logic signed [36:0] numer_amp;
+  logic               numer_step_negative;
+
+  logic [80:0] amp_scaled;
+  logic [40:0] amp_head;
+  logic [35:0] step_magnitude;
+
+  logic [17:0] amp_quotient;
+  logic [9:0]  step_quotient;
+  logic        amp_divider_busy;
+  logic        step_divider_busy;
+
+  logic [8:0]         step_size;
+  logic signed [9:0]  delta;
+  logic signed [8:0]  tau_old;
+  logic signed [10:0] tau_sum;
+  logic signed [8:0]  tau_limited;
+
+  // Count the solve phases
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= '0;
+      first <= 1'b0;
+    end else begin
+      phase <= {phase[PHASES-2:0], start};
+      if (start) begin
+        first <= first_pass;
+      end
+    end
+  end
+
+  assign busy = |phase;
+  assign decision_valid = phase[6];
+  assign step_valid = phase[11];
+  assign amp_valid = phase[14];
+
+  // Bit length of a non-negative value
+  function automatic logic [5:0] bit_length(input logic [47:0] value);
+    bit_length = '0;
+    for (int i = 0; i < 48; i++) begin
+      if (value[i]) begin
+        bit_length = 6'(i + 1);
+      end
+    end
+  endfunction
+
+  // Normalizing shift for a bit length
+  function automatic logic [4:0] excess(input logic [5:0] length);
+    excess = (length > 6'd17) ? 5'(length - 6'd17) : 5'd0;
+  endfunction
+
+  function automatic logic [47:0] magnitude(input logic signed [47:0] value);
+    magnitude = value[47] ? 48'(-value) : 48'(value);
+  endfunction
+
+  // Capture the pass sums, forming the cross sums from the squared sums. The copy frees the accumulators
+  // for the next reply, whose first accumulate can come four cycles later.
+  always_ff @(posedge datapath_clk) begin
+    if (start) begin
+      pass_a <= sum_a;
+      pass_e <= sum_e;
+      pass_g <= sum_g;
+      pass_c <= (sum_s_ds - sum_a - sum_e) >>> 1;
+      pass_u <= (sum_y_s - sum_g - sum_a) >>> 1;
+      pass_v <= (sum_y_ds - sum_g - sum_e) >>> 1;
+      shift_template <= excess(bit_length(sum_a | sum_e));
+    end
+  end
+
+  // Normalize the template sums, then the signal sums
+  always_ff @(posedge datapath_clk) begin
+    if (phase[0]) begin
+      shift_signal <= excess(bit_length(magnitude(pass_u) | magnitude(pass_v)));
+      norm_a <= 18'(pass_a >>> shift_template);
+      norm_c <= 18'(pass_c >>> shift_template);
+      norm_e <= 18'(pass_e >>> shift_template);
+    end
+    if (phase[1]) begin
+      norm_u <= 18'(pass_u >>> shift_signal);
+      norm_v <= 18'(pass_v >>> shift_signal);
+      scale <= 7'(shift_signal) - 7'(shift_template) - 7'sd2;
+    end
+  end
+
+  // Issue the product pairs of det, na and nt, the second product of each on the lane's model multiplier
+  always_comb begin
+    if (phase[1]) begin
+      mul0_a = norm_a;
+      mul0_b = norm_e;
+      shared_a = norm_c;
+      shared_b = norm_c;
+    end else if (phase[2]) begin
+      mul0_a = norm_e;
+      mul0_b = norm_u;
+      shared_a = norm_c;
+      shared_b = norm_v;
+    end else begin
+      mul0_a = norm_c;
+      mul0_b = norm_u;
+      shared_a = norm_a;
+      shared_b = norm_v;
+    end
+  end
+
+  assign shared_active = |phase[3:1];
+
+  toa_mul #(
+    .A_WIDTH (18),
+    .B_WIDTH (18)
+  ) u_mul0 (
+    .clk     (datapath_clk),
+    .a       (mul0_a),
+    .b       (mul0_b),
+    .product (product0)
+  );
+
+  assign difference = 37'(product0) - 37'(shared_product);
+
+  // Keep det, na and the sign of nt
+  always_ff @(posedge datapath_clk) begin
+    if (phase[3]) begin
+      det <= difference;
+    end
+    if (phase[4]) begin
+      numer_amp <= difference;
+    end
+    if (phase[5]) begin
+      numer_step_negative <= difference[36];
+    end
+  end
+
+  // Decide whether the pass carries information
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      solved <= 1'b0;
+    end else if (phase[5]) begin
+      solved <= (|pass_a[47:24]) && !det[36] && (|det[35:16]) && !numer_amp[36] && (|numer_amp[35:0]);
+    end
+  end
+
+  // Scale na by 2^s, 16 bits of it below the point, saturating the integer part
+  always_comb begin
+    amp_scaled = {difference[35:0], 45'd0} >> (7'sd29 - scale);
+    amp_head = (|amp_scaled[80:57]) ? '1 : amp_scaled[56:16];
+  end
+
+  assign step_magnitude = difference[36] ? 36'(-difference) : 36'(difference);
+
+  // Divide with one or two extra quotient bits above the result, so that any of them set means the quotient
+  // saturates. A first remainder above the divisor also sets them, which replaces a separate range test.
+  toa_divider #(
+    .WIDTH  (42),
+    .PAIRS  (9)
+  ) u_amp_divider (
+    .clk             (datapath_clk),
+    .rst_n           (rst_n),
+    .start           (phase[4]),
+    .remainder_start (42'(amp_head[40:2])),
+    .dividend_low    ({amp_head[1:0], amp_scaled[15:0]}),
+    .divisor         (42'(det[35:0])),
+    .quotient        (amp_quotient),
+    .busy            (amp_divider_busy)
+  );
+
+  toa_divider #(
+    .WIDTH  (42),
+    .PAIRS  (5)
+  ) u_step_divider (
+    .clk             (datapath_clk),
+    .rst_n           (rst_n),
+    .start           (phase[5]),
+    .remainder_start (42'(step_magnitude[35:7])),
+    .dividend_low    ({step_magnitude[6:0], 3'b000}),
+    .divisor         (42'(numer_amp[35:0])),
+    .quotient        (step_quotient),
+    .busy            (step_divider_busy)
+  );
+
+  // Limit the step and the delay
+  always_comb begin
+    step_size = step_quotient[9] ? 9'd511 : step_quotient[8:0];
+    delta = numer_step_negative ? -$signed({1'b0, step_size}) : $signed({1'b0, step_size});
+    tau_old = first ? 9'sd0 : tau;
+    tau_sum = 11'(tau_old) + 11'(delta);
+    if (tau_sum > 11'(TAU_LIMIT)) begin
+      tau_limited = 9'(TAU_LIMIT);
+    end else if (tau_sum < -11'(TAU_LIMIT)) begin
+      tau_limited = -9'(TAU_LIMIT);
+    end else begin
+      tau_limited = 9'(tau_sum);
+    end
+    tau_next = solved ? tau_limited : tau_old;
+    step = 10'(tau_limited) - 10'(tau_old);
+    clamped = solved && (11'(tau_limited) != tau_sum);
+  end
+
+  // Limit the amplitude
+  always_comb begin
+    if (solved) begin
+      amp_next = (|amp_quotient[17:16]) ? 16'hFFFF : amp_quotient[15:0];
+    end else begin
+      amp_next = first ? 16'd0 : amp;
+    end
+  end
+
+  // Keep the sums of the last pass that solved
+  always_ff @(posedge datapath_clk) begin
+    if (decision_valid && solved) begin
+      solved_a <= pass_a;
+      solved_c <= pass_c;
+      solved_e <= pass_e;
+      solved_u <= pass_u;
+      solved_v <= pass_v;
+      solved_g <= pass_g;
+    end
+  end
+
+  // The dividers must finish in the phases that read them
+  always_ff @(posedge clk) begin
+    if (step_valid) begin
+      assert (!step_divider_busy) else $error("step divider still busy at the delay update");
+    end
+    if (amp_valid) begin
+      assert (!amp_divider_busy) else $error("amplitude divider still busy at the amplitude update");
+    end
+  end
+
+endmodule
