@@ -94,3 +94,25 @@ cts-trial: place
 
 groute-trial: cts-trial
 	$(call run_stage,groute_trial,cts_trial,flow/groute_trial.tcl,$(OPENROAD) flow/groute_trial.tcl)
+
+# Continuous integration
+# Sign-off of the sources, bench and mutants, the flow through scan stitching after
+# global placement, sign-off's early check and the placement check on that database.
+.PHONY: ci test
+ci:
+	@echo "ci: sign-off of the sources, the bench and the mutants"
+	signoff run signoff/toa_engine.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff_ci
+	@echo "ci: reference model tests and case files"
+	python3 model/test_model.py
+	python3 model/gen_cases.py --check
+	@echo "ci: flow through global placement and scan stitching"
+	$(MAKE) --no-print-directory scan-stitch
+	@echo "ci: sign-off's early check on the stitched database"
+	signoff run signoff/toa_engine.toml --early $(STAGE_DIR)/scan_stitch.odb --out $(BUILD_DIR)/signoff_early
+	@echo "ci: placement check"
+	$(OPENROAD) scripts/check_placement.tcl
+	@echo "ci: power sources"
+	tclsh scripts/power_sources.tcl $(STAGE_DIR)/power_sources.txt $(BUILD_DIR)/power_sources.toml
+	diff -u signoff/toa_engine.power.toml $(BUILD_DIR)/power_sources.toml
+
+test: ci

@@ -141,6 +141,7 @@ Handshake
 The descriptor, window and result links use the same valid and ready handshake. A beat is transferred on a rising
 edge of ``clk`` at which both valid and ready are 1. The sender must not make valid wait for ready, and once valid is
 1 the sender must hold valid and the data stable until the beat is transferred. The engine's ready may change in any
+cycle. ``desc_ready`` and ``win_ready`` come straight from registers and never depend on a valid input in the same
 cycle. In particular the detector must not make ``desc_valid`` wait for ``win_ready``, because the engine accepts the
 window beats of a reply only after its descriptor.
 
@@ -258,7 +259,8 @@ beat 1 (see Resets) can drop the orphaned beat 0.
      - the descriptor's count was 0 or above 16, or its window beats broke the framing
    * - 55
      - saturated
-     - *tau* reached a limit of its range (-132 or +132) in some solve of the reply
+     - the *tau* limit acted in some solve of the reply: *tau* + *dtau* lay beyond -132 or +132, and *tau* was set
+       to the limit
    * - 56
      - no information
      - some pass of the fit carried no information, and *tau* and *A* were kept from the pass before
@@ -274,14 +276,15 @@ beat 1 (see Resets) can drop the orphaned beat 0.
 
 A malformed reply returns *tau* = 0 (so time is ``timestamp * 64``), amplitude 0, quality 65535, flags 0 and the
 malformed bit. A reply in which no pass solved returns *tau* = 0, amplitude 0, quality 65535 and the no-information
-bit.
+bit. Its flags and multipath bit come from the residuals of pass 3 as for any other reply.
 
 Capture and framing
 -------------------
 
-The engine holds up to eight replies in flight, counted from the acceptance of the descriptor to the transfer of its
-beat 1. ``desc_ready`` is 0 while eight are held, while the run bit is 0, and while ``rst_n`` is applied or being
-released.
+The engine holds up to eight replies in flight. A reply is held from the transfer of its descriptor until one cycle
+after the transfer of its beat 1. ``desc_ready`` is 0 while eight are held, while the run bit is 0, and while
+``rst_n`` is applied or being released. Because ``desc_ready`` is registered and counts a descriptor that may be
+transferred in the current cycle, it can also be 0 for single cycles while seven replies are held.
 
 Capture takes the oldest descriptor whose windows it has not yet stored. It then expects the header of pulse 0 with
 that descriptor's tag, followed by eight sample beats, then pulse 1, and so on up to the count. While it searches for
@@ -289,8 +292,12 @@ pulse 0 it accepts and drops every beat that is not a header with index 0 and th
 pulse 0, every later beat of the reply must be of the expected kind, and every later header must carry the next index
 and the same tag. A beat that breaks this ends the reply. It is answered as malformed, and capture searches for
 pulse 0 of the next descriptor, starting with the beat that broke the framing. Capture searches in the same way after
-a core reset and after a malformed descriptor. ``win_ready`` is 0 while capture holds no descriptor, while no raw
-buffer is free, and during reset.
+a core reset and after a malformed descriptor. ``win_ready`` is 0 while capture holds no well-formed descriptor whose
+windows are still to come, while no raw buffer is free, and during reset.
+
+The detector must send the window beats of every well-formed descriptor that the engine has accepted, in descriptor
+order. Capture searches for pulse 0 of the oldest such descriptor and drops every beat that does not match it, so if
+that pulse 0 never comes, capture keeps searching and the replies behind it are not answered.
 
 The raw SRAM holds three replies. Capture stores a reply while the interpolator reads an earlier one, so the window
 link is not stalled in steady state.
@@ -298,9 +305,11 @@ link is not stalled in steady state.
 Throughput
 ----------
 
-Each well-formed reply is given to the next fit lane in turn. With four lanes a lane takes 1,591 cycles for a
-16-pulse reply, so a sustained stream of 16-pulse replies is answered at one reply each 398 cycles. A reply of *n*
-pulses keeps the interpolator busy for 24\ *n* cycles. Results leave in descriptor order, so a short reply behind a
+Each well-formed reply is given to the next fit lane in strict turn, so a reply waits for its lane even while
+another lane is free. With four lanes a lane takes 1,591 cycles for a 16-pulse reply, so a sustained stream of
+16-pulse replies is answered at one reply each 398 cycles. A reply of *n* pulses keeps the interpolator busy for
+24\ *n* cycles. Replies of 1 to 5 pulses can be answered more slowly than their lanes' schedule, because the residual
+unit is shared (specification, Schedule and throughput). Results leave in descriptor order, so a short reply behind a
 long one waits for it. A malformed descriptor takes no lane and is answered as soon as every earlier reply has been
 answered.
 
@@ -309,8 +318,8 @@ Register ring
 
 The ring carries packets of eight bytes, byte 0 first. ``ring_in_valid`` is 1 for each of the eight bytes of a
 packet, in consecutive ``ring_clk`` cycles, and 0 for at least one cycle between packets. A cycle with
-``ring_in_valid`` at 0 resets the node's byte count, and after ``ring_rst_n`` the node ignores input until it has seen
-``ring_in_valid`` at 0. A packet shorter than eight bytes is dropped. Only one packet circulates at a time.
+``ring_in_valid`` at 0 resets the node's byte count. A packet shorter than eight bytes is dropped. Only one packet
+circulates at a time.
 
 .. list-table:: Packet
    :header-rows: 1
@@ -395,7 +404,7 @@ Registers are 32 bits wide. Bits not listed read as 0 and ignore writes. Every r
      - ``ENERGY_FLOOR``
      - RW
      - 0x40000
-     - energy floor *F* of the weight test
+     - bits 31:0 are the energy floor *F* of the weight test
    * - 0x06
      - ``REPLY_COUNT``
      - RO
@@ -413,6 +422,7 @@ Registers are 32 bits wide. Bits not listed read as 0 and ignore writes. Every r
      - block identifier and version
 
 A write to a read-only register has no effect. An address above 0x08 returns status bit 1 and read data 0.
+``REPLY_COUNT``, ``MALFORMED_COUNT`` and ``STATUS`` idle follow the transfer of a beat 1 by one ``clk`` cycle.
 
 Template word
 -------------
@@ -440,8 +450,11 @@ which takes up to three ``ring_clk`` cycles.
 A ring reset alone clears the ring node and the packet that it holds, which is lost. The engine keeps running with its
 configuration. A register access that the core has already seen is completed by the core with the address and data
 that the node sent, because these are held in registers without reset, so the register holds either its old or its
-new value. After the reset the node starts no access until the core has dropped its acknowledge, and it ignores
-``ring_in`` until it sees ``ring_in_valid`` at 0.
+new value. After the reset the node starts no access until the core has dropped its acknowledge.
+
+The node leaves reset at the second rising edge of ``ring_clk`` after ``ring_rst_n`` rises, through its synchronizer.
+It then ignores ``ring_in`` until a rising edge at which ``ring_in_valid`` is 0. A packet whose first byte is taken at
+a later edge is served normally, so the earliest is the fourth edge after ``ring_rst_n`` rises.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -461,8 +474,7 @@ new value. After the reset the node starts no access until the core has dropped 
      - both of the above
      - each side clears its own half of the handshake
 
-A transfer offered in the first cycle in which ready is 1 after a reset is accepted normally. A ring packet whose
-first byte arrives after the node has seen ``ring_in_valid`` at 0 following a ring reset is served normally.
+A transfer offered in the first cycle in which ready is 1 after a reset is accepted normally.
 
 Where requests meet
 -------------------

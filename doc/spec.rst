@@ -146,7 +146,9 @@ by 15 places (floor), which is the upsampled value at half scale, saturated to t
      - -165
 
 The largest sum of positive taps in a phase is 22,238, so no point saturates while every sample is at most 48,283.
-A full-scale monotone edge overshoots by about 4% and does saturate. The most negative point is above -11,700.
+A full-scale monotone edge overshoots by about 4% and does saturate. The lowest point that any window can give is
+-11,708 (full scale on the negative taps of phase 4), so only the upper limit can be reached, and the interpolator
+applies only that one.
 
 The interpolator writes point *m* = 24\ *p* + *k* of a reply to word ``256b + m div 2`` of the lane's window SRAM,
 buffer *b* (0 or 1), as the low half-word for an even *m* and the high half-word for an odd *m*, under a byte mask.
@@ -154,8 +156,9 @@ A buffer holds up to 384 points in 192 words. It also hands the lane, with the b
 pulse's offset fraction *o_p* = offset mod 64.
 
 The interpolator forms one point a cycle with no gap between pulses or replies, so a reply of *n* pulses takes it
-24\ *n* cycles. It reads the next pulse's header and sample words during the current pulse's 24 output cycles (nine
-reads in 24 cycles on port 1).
+24\ *n* cycles. During the current pulse's 24 output cycles it reads the next pulse's header and sample beats 1 to 6
+(window samples 2 to 13), seven reads on port 1. The filter uses only samples 3 to 12, so sample beats 0 and 7 are
+never read.
 
 Fit
 ---
@@ -225,12 +228,20 @@ Schedule of a pass
 ~~~~~~~~~~~~~~~~~~
 
 Let *L* be the cycles from a template read to the accumulate of that point and *S* the cycles from the last
-accumulate of a pass to the first template read of the next. The lanes are built with *L* = 4 and *S* = 14.
+accumulate of a pass to the first template read of the next. A template read is counted at the clock edge at which
+the template SRAM samples the address. The lanes are built with *L* = 4 and *S* = 14.
 An iteration of a 16-pulse reply then lasts *P* = 383 + *L* + *S* = 401 cycles. The next reply's pass 0 does not
 need the last solve, so the fourth pass has no *S*, and a reply takes a lane 3\ *P* + 384 + *L* = 1,591 cycles.
 This must fit in 1,600 cycles for four lanes to reach one reply each 400 cycles, which gives the bound
 4\ *L* + 3\ *S* <= 67 with *S* <= 14. The new *tau* is needed at the first template read of the next pass, S cycles
-after the last accumulate. The new *A* is needed at the first residual of the next pass, *L* cycles later.
+after the last accumulate. The new *A* is needed *L* - 1 cycles later, when the first point of the next pass enters
+the multiplier that forms its model value *A s*.
+
+The solve of a reply's pass 0 overwrites the lane's fit state, which the residual unit still reads as the final
+snapshot of the lane's previous reply. That solve therefore waits until the residual unit has taken the snapshot, and
+*S* is then longer than 14 for the step from pass 0 to pass 1. This happens when short replies come back to back or
+when results are not taken. The residual unit takes the snapshot well within pass 0 of a 16-pulse reply, so a stream
+of 16-pulse replies whose results are taken is never delayed.
 
 Residuals and weights
 ~~~~~~~~~~~~~~~~~~~~~
@@ -257,6 +268,11 @@ each pulse it sends the pair to the residual unit, which returns the pulse's wei
 with *k1*, *k2*, *k3* from ``WEIGHT_CFG`` and *F* from ``ENERGY_FLOOR``. The weights from pass 3's residuals are not
 used by a further pass. A pulse whose code from pass 3 is below 4 sets its bit in the result's flags, and any such
 pulse sets the multipath flag.
+
+The reset values of ``WEIGHT_CFG`` and ``ENERGY_FLOOR`` (0x421 and 0x40000, so *k1* = 1, *k2* = 2, *k3* = 4 and
+*F* = 2\ :sup:`18`) are chosen so that clean and lightly noisy replies are not flagged. The reference model checks
+this in its test ``test_reset_weights_leave_clean_replies_unflagged``. Lower settings make the weight test sensitive.
+At 0x321 and 0x10000 an echo of 3% of the pulse's amplitude already lowers its weight to 1/4 and flags it.
 
 Quality figure
 ~~~~~~~~~~~~~~
@@ -318,11 +334,44 @@ after the last accumulate of pass 3 when its other buffer is full. With four lan
 stream of 16-pulse replies is answered at one reply each 398 cycles, and the interpolator is busy 97% of the time.
 Capture needs 144 window beats for a 16-pulse reply, so the window link is busy 36% of the time.
 
-The two dividers and the normalization fit inside *S* as follows, counted from the last accumulate of a pass at
-cycle 0: normalization in cycle 1, the three product pairs issued in cycles 2 to 4 on two pipelined 18x18
-multipliers, *na* and *nt* ready in cycle 6 and *det* in cycle 7, the *dtau* divider from cycle 7 at two quotient
-bits a cycle (five cycles), the *tau* update in cycle 12 and the first template read of the next pass in cycle 14.
-The *A* divider runs from cycle 8 for eight cycles and is done before the first residual at cycle 18.
+The solve runs as in the table below, counted in clock edges from the last accumulate of a pass at edge 0. The
+products go to two pipelined 18x18 multipliers, the solve's own and the lane's model multiplier, which the residual
+does not use between passes. Both dividers retire two quotient bits a cycle. The *A* divider ends at edge 15, after
+*S*, which is allowed because *A* is first needed at edge 17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - edge
+     - step
+   * - 1
+     - sums copied, which frees the accumulators for the next reply, cross sums *c*, *u* and *v* formed, *k1* found
+   * - 2
+     - *a*, *c* and *e* normalized, *k2* found
+   * - 3
+     - *u* and *v* normalized, products of *det* issued
+   * - 4
+     - products of *na* issued
+   * - 5
+     - *det* formed, products of *nt* issued
+   * - 6
+     - *na* formed, *A* divider started (nine cycles)
+   * - 7
+     - *nt* formed, information decided, *dtau* divider started (five cycles)
+   * - 13
+     - *tau* updated, first template address of the next pass registered
+   * - 14
+     - first template read of the next pass (*S* = 14)
+   * - 16
+     - *A* updated
+   * - 17
+     - *A* taken by the model multiplier for the first point of the next pass
+
+The residual unit is shared by the lanes and computes the quality figure of one reply at a time, in about 88 to 104
+cycles for a reply that solved. Together with the snapshot wait of pass 0 (see Schedule of a pass) this sets the pace
+of short replies: a reply of 1 to 5 pulses can take its lane longer than the lane schedule above, for example 227
+cycles instead of 151 for one pulse.
 
 Memories
 --------
@@ -379,9 +428,10 @@ Clocks, resets and modes
 
 The block has two modes, functional (``func``) and scan shift (``shift``). In ``shift`` mode ``scan_en`` and
 ``test_mode`` are 1. Full scan covers every flop in nine chains, eight on ``clk`` and one on ``ring_clk``, stitched by
-location in layout. Every clock gate (``sky130_fd_sc_hd__sdlclkp``) takes ``scan_en`` as its test enable. The lanes,
-the interpolator and the residual unit each have their own clock gate. In test mode the reset synchronizers are bypassed
-so that ``rst_n`` and ``ring_rst_n`` reach the flops directly.
+location in layout. Every clock gate (``sky130_fd_sc_hd__sdlclkp``) takes ``scan_en`` as its test enable. Each lane
+has two clock gates, one for its datapath and one for its window capture register, and the interpolator and the
+residual unit have one each. In test mode the reset synchronizers are bypassed so that ``rst_n`` and ``ring_rst_n``
+reach the flops directly.
 
 The effect of each reset, alone and together, and its minimum length are given in the interface document (Resets).
 Register accesses cross between the clocks through a four-phase request and acknowledge handshake. The request, the
@@ -392,9 +442,12 @@ are sampled only behind the synchronized handshake. The address and data registe
 Floorplan
 ---------
 
-The block needs about 0.5 mm\ :sup:`2` of standard cells (38,000 cells) and 1.99 mm\ :sup:`2` of SRAM (seven macros
-of 683.1 x 416.54 um). At 46% starting utilization the core is 5.4 mm\ :sup:`2`, and a 3:2 outline gives a core of
-about 2,850 x 1,900 um. Data flow from west to east.
+The plan sized the block for about 0.5 mm\ :sup:`2` of standard cells (38,000 cells) and 1.99 mm\ :sup:`2` of SRAM
+(seven macros of 683.1 x 416.54 um). At 46% starting utilization that is a core of 5.4 mm\ :sup:`2`, and a 3:2
+outline gives about 2,850 x 1,900 um, the size of the first floorplan below. The first synthesis gives about
+168,000 cells and 1.1 mm\ :sup:`2` (design review, R19), which fill that core to 58%. For 46% the core needs about
+6.7 mm\ :sup:`2`, about 3,170 x 2,120 um at 3:2, so the die grows to that size and the column positions scale with it.
+Data flow from west to east.
 
 Each lane sits in a band between its window SRAM and its template SRAM, so both of its half-cycle read paths stay
 inside the band. Lanes 0 and 1 share column A and lanes 2 and 3 column B, each column stacked from south to north.
@@ -437,8 +490,8 @@ holds no registers, because it is the farthest point from the clock entry.
 
 Port 1 of each SRAM has its data pins on the top edge but ``addr1[6:2]`` low on the right edge and ``addr1[8:7]`` on
 the bottom edge at the right corner. The address register of each port-1 reader therefore sits at that corner, and
-the tracks along each macro's right side are kept for it. Rows in the channels are at least 14 um tall or left empty,
-because shorter rows get no tap cells.
+the wires from the lane to it run along the macro's right side. Rows in the channels are at least 14 um tall or left
+empty, because shorter rows get no tap cells.
 
 Pins follow the interfaces: the detector links on the west edge, the result link on the east edge, the ring and scan
 ports on the south edge, and ``clk`` and ``rst_n`` at the southwest corner, beside the detector and the chip's clock

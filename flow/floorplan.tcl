@@ -10,9 +10,11 @@ link_design toa_engine
 read_sdc [stage_sdc]
 
 # Size the die
-# A 3:2 outline of 2,850 x 1,900 um gives 46% utilization with the plan's cell
-# area, and it holds two columns of three SRAMs with 60 um channels between them.
-initialize_floorplan -die_area {0 0 2850 1900} -core_area {10.12 10.88 2839.58 1887.68} -site unithd
+# The first synthesis gave 1.10 mm2 of cells and 1.99 mm2 of SRAM, so a core of
+# 6.75 mm2 holds them at 46% starting utilization. The 3:2 outline of 3,210 x
+# 2,140 um is the plan's 2,850 x 1,900 um scaled by 1.125, and every position
+# below is scaled with it.
+initialize_floorplan -die_area {0 0 3210 2140} -core_area {10.12 10.88 3199.30 2127.04} -site unithd
 source $platform_dir/make_tracks.tcl
 
 # Align SRAM tops
@@ -30,16 +32,16 @@ proc sram_bottom {target} {
 # of a window SRAM faces its lane, port 0 the interpolator's channel. The raw
 # SRAM sits in the west third with port 0 toward capture at the link pins and
 # port 1 toward the interpolator above it.
-set column_a 1100.20
-set column_b 1980.18
+set column_a 1237.72
+set column_b 2227.70
 set sram_places [dict create \
-    u_raw_mem    [list 250.12    [sram_bottom 420]  R0] \
-    u_win_mem_0  [list $column_a [sram_bottom 60]   R0] \
-    u_tmpl_mem_0 [list $column_a [sram_bottom 740]  R0] \
-    u_win_mem_1  [list $column_a [sram_bottom 1440] MX] \
-    u_win_mem_2  [list $column_b [sram_bottom 60]   R0] \
-    u_tmpl_mem_1 [list $column_b [sram_bottom 740]  R0] \
-    u_win_mem_3  [list $column_b [sram_bottom 1440] MX]]
+    u_raw_mem    [list 281.38    [sram_bottom 472]  R0] \
+    u_win_mem_0  [list $column_a [sram_bottom 67]   R0] \
+    u_tmpl_mem_0 [list $column_a [sram_bottom 832]  R0] \
+    u_win_mem_1  [list $column_a [sram_bottom 1620] MX] \
+    u_win_mem_2  [list $column_b [sram_bottom 67]   R0] \
+    u_tmpl_mem_1 [list $column_b [sram_bottom 832]  R0] \
+    u_win_mem_3  [list $column_b [sram_bottom 1620] MX]]
 foreach inst [sram_instances] {
     set name [$inst getName]
     if {![regexp {^(u_[a-z]+_mem(_[0-9])?)\W} $name -> wrapper]} {
@@ -62,8 +64,8 @@ set core [$block getCoreArea]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 set sram_width 683.10
-set south_top [expr {[sram_bottom 60] - 5.44}]
-set north_bottom [expr {[sram_bottom 1440] + 416.54 + 5.44}]
+set south_top [expr {[sram_bottom 67] - 5.44}]
+set north_bottom [expr {[sram_bottom 1620] + 416.54 + 5.44}]
 foreach column [list $column_a $column_b] {
     foreach {y0 y1} [list $core_bottom $south_top $north_bottom $core_top] {
         set blockage [odb::dbBlockage_create $block \
@@ -79,10 +81,16 @@ cut_rows -halo_width_x 10 -halo_width_y 5.44 -row_min_width 14
 
 # Keep registers out of the northeast corner
 # It is the farthest point from the clock entry at the southwest corner, so the
-# rows there are cut back to x = 2,670 um. A placement blockage would not do,
-# because the taps in its rows fail the legality check.
-set corner_x [expr {2670 * $dbu}]
-set corner_y [expr {1440 * $dbu}]
+# rows east of column B and level with its north window SRAM are cut back to
+# the column's edge plus its halo. A placement blockage would not do, because the
+# taps in its rows fail the legality check.
+foreach inst [sram_instances] {
+    if {[string match u_win_mem_3* [$inst getName]]} {
+        set corner_box [$inst getBBox]
+    }
+}
+set corner_x [expr {[$corner_box xMax] + round(10 * $dbu)}]
+set corner_y [$corner_box yMin]
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMax] <= $corner_y || [$box xMax] <= $corner_x} {

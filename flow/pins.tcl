@@ -11,24 +11,24 @@ proc port_names {pattern} {
 }
 
 # Clock and reset at the southwest corner, next to the chip's clock root
-set_io_pin_constraint -region left:20-80 -pin_names {clk rst_n}
+set_io_pin_constraint -region left:22-90 -pin_names {clk rst_n}
 
 # Detector links on the west edge, beside capture
-set_io_pin_constraint -region left:150-560 -group -order \
+set_io_pin_constraint -region left:169-630 -group -order \
     -pin_names [concat desc_valid desc_ready [port_names desc_data*]]
-set_io_pin_constraint -region left:580-800 -group -order \
+set_io_pin_constraint -region left:652-900 -group -order \
     -pin_names [concat win_valid win_ready win_header [port_names win_data*]]
 
 # Result link on the east edge, level with the lane 3 band it leaves through
-set_io_pin_constraint -region right:1170-1430 -group -order \
+set_io_pin_constraint -region right:1316-1609 -group -order \
     -pin_names [concat res_valid res_ready [port_names res_data*]]
 
 # Ring and test ports on the south edge
-set_io_pin_constraint -region bottom:300-560 -group -order \
+set_io_pin_constraint -region bottom:337-630 -group -order \
     -pin_names [concat ring_clk ring_rst_n ring_in_valid [port_names ring_in_data*] \
         ring_out_valid [port_names ring_out_data*]]
-set_io_pin_constraint -region bottom:600-680 -pin_names {scan_en test_mode}
-set_io_pin_constraint -region bottom:700-1060 \
+set_io_pin_constraint -region bottom:675-765 -pin_names {scan_en test_mode}
+set_io_pin_constraint -region bottom:787-1192 \
     -pin_names [concat [port_names scan_in*] [port_names scan_out*]]
 
 # Place on met2 and met3, four tracks apart

@@ -6,7 +6,9 @@ check_constraints
 estimate_parasitics -placement
 
 # Buffer the ports
-buffer_ports -inputs -outputs
+# Left to itself the command picks a delay buffer (clkdlybuf4s15), which costs
+# the port budgets about a nanosecond.
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 
 # Repair slew, capacitance and fanout at ss
 # The margins leave room for the ECO's tighter transition limit.
@@ -14,7 +16,7 @@ repair_design -slew_margin 20 -cap_margin 20
 
 # Repair setup at ss
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin 0.05 -repair_tns 20 -max_passes 10
 
 report_stage_timing repair
 report_unit_paths 2000

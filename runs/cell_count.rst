@@ -80,7 +80,8 @@ synthesis mapping), so the area, not the mapping, is the figure to act on. The f
 area. Each lane instance has 2,341 flops and seven squarers (``toa_square``) besides its two multipliers and two
 dividers.
 
-Both counts are over the specification's ceiling of 76,000 cells. With the floorplan's core of 5.31 mm2 the
+Both counts are over the specification's planned 76,000 cells, and the flow's count is over the size check's
+ceiling of 114,000 logic cells (1.5 times the plan; sign-off counts 162,870 without buffers and ties). With the floorplan's core of 5.31 mm2 the
 cells and SRAMs fill 58% before scan, taps and repair, against the planned starting utilization of 46%, and a lane
 (0.22 mm2) is larger than its band between two SRAMs (683 x 263 um, 0.18 mm2).
 

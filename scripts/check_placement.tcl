@@ -225,8 +225,9 @@ foreach {column names} {A {u_win_mem_0 u_win_mem_1} B {u_win_mem_2 u_win_mem_3}}
         fail "column $column lacks a soft blockage over its south or north channel"
     }
 }
-set corner_x [expr {2670 * $dbu}]
-set corner_y [expr {1440 * $dbu}]
+set corner_box [[dict get $srams u_win_mem_3] getBBox]
+set corner_x [expr {[$corner_box xMax] + round(10 * $dbu)}]
+set corner_y [$corner_box yMin]
 foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box xMax] > $corner_x && [$box yMax] > $corner_y} {
