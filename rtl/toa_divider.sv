@@ -19,26 +19,38 @@ module toa_divider #(
   logic [WIDTH-1:0]       remainder;
   logic [2*PAIRS-1:0]    dividend_bits;
   logic [COUNT_WIDTH-1:0] digits_left;
+  logic [WIDTH+1:0]       divisor_once;
+  logic [WIDTH+1:0]       divisor_twice;
+  logic [WIDTH+1:0]       divisor_thrice;
 
-  logic [WIDTH:0]   shifted_high;
-  logic [WIDTH+1:0] less_high;
-  logic             bit_high;
-  logic [WIDTH-1:0] remainder_mid;
-  logic [WIDTH:0]   shifted_low;
-  logic [WIDTH+1:0] less_low;
-  logic             bit_low;
+  logic [WIDTH+1:0] shifted;
+  logic [WIDTH+2:0] less_once;
+  logic [WIDTH+2:0] less_twice;
+  logic [WIDTH+2:0] less_thrice;
+  logic [1:0]       digit;
   logic [WIDTH-1:0] remainder_next;
 
-  // Shift in a dividend bit and subtract the divisor where it fits, twice
+  // Shift in two dividend bits and take the largest multiple of the divisor that fits
+  // The three trial subtractions run side by side, which gives the same digit as
+  // two restoring steps in a row at the delay of one.
   always_comb begin
-    shifted_high = {remainder, dividend_bits[2*PAIRS-1]};
-    less_high = {1'b0, shifted_high} - {2'b00, divisor};
-    bit_high = !less_high[WIDTH+1];
-    remainder_mid = bit_high ? less_high[WIDTH-1:0] : shifted_high[WIDTH-1:0];
-    shifted_low = {remainder_mid, dividend_bits[2*PAIRS-2]};
-    less_low = {1'b0, shifted_low} - {2'b00, divisor};
-    bit_low = !less_low[WIDTH+1];
-    remainder_next = bit_low ? less_low[WIDTH-1:0] : shifted_low[WIDTH-1:0];
+    shifted = {remainder, dividend_bits[2*PAIRS-1 -: 2]};
+    less_once = {1'b0, shifted} - {1'b0, divisor_once};
+    less_twice = {1'b0, shifted} - {1'b0, divisor_twice};
+    less_thrice = {1'b0, shifted} - {1'b0, divisor_thrice};
+    if (!less_thrice[WIDTH+2]) begin
+      digit = 2'd3;
+      remainder_next = less_thrice[WIDTH-1:0];
+    end else if (!less_twice[WIDTH+2]) begin
+      digit = 2'd2;
+      remainder_next = less_twice[WIDTH-1:0];
+    end else if (!less_once[WIDTH+2]) begin
+      digit = 2'd1;
+      remainder_next = less_once[WIDTH-1:0];
+    end else begin
+      digit = 2'd0;
+      remainder_next = shifted[WIDTH-1:0];
+    end
   end
 
   // Count the bit pairs
@@ -54,16 +66,19 @@ module toa_divider #(
 
   assign busy = (digits_left != '0);
 
-  // Load, then retire two bits a cycle
+  // Load the divisor multiples, then retire two bits a cycle
   always_ff @(posedge clk) begin
     if (start) begin
       remainder <= remainder_start;
       dividend_bits <= dividend_low;
       quotient <= '0;
+      divisor_once <= {2'b00, divisor};
+      divisor_twice <= {1'b0, divisor, 1'b0};
+      divisor_thrice <= {2'b00, divisor} + {1'b0, divisor, 1'b0};
     end else if (busy) begin
       remainder <= remainder_next;
       dividend_bits <= dividend_bits << 2;
-      quotient <= {quotient[2*PAIRS-3:0], bit_high, bit_low};
+      quotient <= {quotient[2*PAIRS-3:0], digit};
     end
   end
 
