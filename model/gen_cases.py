@@ -2,6 +2,7 @@
 # Test vector generator
 
 import argparse
+import dataclasses
 import filecmp
 import math
 import os
@@ -23,6 +24,8 @@ TEMPLATE_B = model.leading_edge_template(model.RINGING_EDGE, 6144)
 DEFAULT_CONFIG = model.Config(0x321, 0x10000)
 RELOAD_CONFIG = model.Config(0x531, 0x20000)
 TIME_MASK = (1 << 48) - 1
+# Fit lanes of the engine, which take well-formed replies in turn
+LANES = 4
 
 
 class SetBuilder:
@@ -86,6 +89,20 @@ class SetBuilder:
         pulses = model.mode_ac_pulses(codes, spi)
         return self.add(pulses, count or len(pulses), amplitude, delay, kind, **options)
 
+    def repeat(self, reply, times):
+        """Send a reply's windows again under the next tags, with its goals.
+
+        Lanes take replies in turn, so LANES - 1 repeats right after a reply give every lane the same pulses."""
+        goals = next(goals for kept, goals in zip(self.replies, self.goals) if kept is reply)
+        for _ in range(times):
+            fields = self.next_fields()
+            beats = [(1, data & ~(0xF << 20) | fields["tag"] << 20) if header else (0, data)
+                     for header, data in reply.beats]
+            descriptor = model.Descriptor(count=reply.descriptor.count, reserved=reply.descriptor.reserved, **fields)
+            self.replies.append(dataclasses.replace(reply, descriptor=descriptor, beats=beats))
+            self.goals.append(goals)
+            self.start_reply()
+
     def add_malformed(self, count, beats, kind):
         fields = self.next_fields()
         descriptor = model.Descriptor(count=count, **fields)
@@ -101,6 +118,14 @@ class SetBuilder:
             beats.append(model.header_beat(int(self.rng.random() * 40000), index, tag))
             beats += model.sample_beats([int(self.rng.random() * 30000) for _ in range(16)])
         return beats
+
+
+def set_sample(reply, pulse, index, value):
+    """Replace one window sample of a pulse in the beats of a reply."""
+    place = 9 * pulse + 1 + index // 2
+    header, data = reply.beats[place]
+    shift = 16 * (index % 2)
+    reply.beats[place] = (header, data & ~(0xFFFF << shift) | value << shift)
 
 
 # Goals of special replies
@@ -139,6 +164,33 @@ def negative_template_use(reply, outcome):
     return negative_value, negative_slope
 
 
+def late_energy_on_bound(reply, outcome):
+    """Whether a deciding weight test of the default configuration holds by less than 2 << shift with bit 1 of the
+    early energy set, so that this bit decides the weight."""
+    config = DEFAULT_CONFIG
+    shifts = [(config.weight_cfg >> (4 * place)) & 0xF for place in range(3)]
+    for record in outcome.passes[1:]:
+        for early, late in record.energies:
+            for shift in shifts:
+                margin = (early << shift) + config.energy_floor - late
+                if margin >= 0:
+                    if early & 2 and margin < 2 << shift:
+                        return True
+                    break
+    return False
+
+
+def amplitude_remainder_at_step(reply, outcome):
+    """Whether the amplitude division of the last solve leaves a remainder within 5 of 0 or of the divisor."""
+    step = outcome.passes[-1].solve
+    if not step.info:
+        return False
+    shift = model.AMPLITUDE_SHIFT + step.k2 - step.k1
+    dividend = step.na << shift if shift >= 0 else step.na >> -shift
+    remainder = dividend % step.det
+    return min(remainder, step.det - remainder) <= 5
+
+
 GOALS = {
     "every weight 0": every_pulse_weight_zero,
     "every pulse flagged": lambda reply, outcome: outcome.flags == (1 << reply.descriptor.count) - 1,
@@ -163,6 +215,8 @@ GOALS = {
     "negative s' used": lambda reply, outcome: negative_template_use(reply, outcome)[1],
     "time wraps": lambda reply, outcome: (reply.descriptor.timestamp * 64 + outcome.tau) >> model.TIME_BITS != 0,
     "malformed": lambda reply, outcome: outcome is None,
+    "late energy on a weight bound": late_energy_on_bound,
+    "amplitude remainder at a quotient step": amplitude_remainder_at_step,
 }
 
 
@@ -263,6 +317,23 @@ def multipath_set():
                        echoes={p: model.Echo(0.3, 0.6) for p in range(16)}, noise=15.0)
     builder.add_mode_ac(["A4", "B4"], 30000.0, 30.0, kind="Mode A/C, echo on F2 only",
                         echoes={3: model.Echo(0.9, 1.0)})
+
+    # Give each reply below to every lane. Weak echoes put the late energy of one pulse just under a weight
+    # bound, where bit 1 of its early energy decides the weight.
+    reply = builder.add_mode_s(16, 26442.0, 31.3, kind="16 pulses, late energy on a weight bound", noise=18.0,
+                               echoes={p: model.Echo(0.077, 1.86) for p in range(16)},
+                               goals=("late energy on a weight bound",))
+    builder.repeat(reply, LANES - 1)
+
+    # Follow a reply that solves with one that never solves, so that every lane's no-information mark changes
+    reply = builder.add(model.mode_s_pulses(builder.mode_s_bits()), 16, 0.0, 0.0,
+                        "empty windows after a solving reply", goals=("no pass solves",))
+    builder.repeat(reply, LANES - 1)
+
+    # Leave residuals of 512 and more on every other pulse, so that squares of 2^18 and more enter the weight tests
+    reply = builder.add_mode_s(16, 10787.0, -39.9, kind="16 pulses, echoes on every other pulse", noise=26.0,
+                               echoes={p: model.Echo(0.2, 0.8) for p in range(0, 16, 2)})
+    builder.repeat(reply, LANES - 1)
     return builder
 
 
@@ -286,6 +357,17 @@ def fullscale_set():
     # Wrap the time past the top of the timestamp range
     builder.add_mode_ac(["A1", "C2", "B4", "D1"], 48283.0, 80.0, kind="Mode A/C 48283, time wraps",
                         timestamp=TIME_MASK, goals=("largest unsaturated amplitude", "time wraps"))
+
+    # Fit a faint reply on every lane, where a few units of one signal sum move the fit
+    reply = builder.add_mode_s(3, 11.9, -10.0, kind="faint reply, amplitude 11.9", noise=0.5)
+    builder.repeat(reply, LANES - 1)
+
+    # Lower sample 6 of a single pulse from 1643 to 1563, so that the last amplitude division ends within 5 of a
+    # quotient step and its lowest dividend bits decide the amplitude
+    reply = builder.add_mode_s(1, 8651.0, -37.8, kind="1 pulse, amplitude remainder at a quotient step",
+                               goals=("amplitude remainder at a quotient step",))
+    set_sample(reply, 0, 6, 1563)
+    builder.repeat(reply, LANES - 1)
     return builder
 
 
