@@ -381,6 +381,13 @@ def malformed_set():
     # Follow counts of 17 and 31 with beats of their own tag, which capture drops
     tag = builder.tag
     builder.add_malformed(17, builder.junk_beats(tag, 17), "count 17 with 17 pulses")
+
+    # Send sample beats that carry the next reply's pulse-0 header bits
+    # Without win_header, capture would take the first of them for the header it searches for.
+    look_alike = model.header_beat(int(builder.rng.random() * 40000), 0, builder.tag)
+    builder.replies[-1].beats += [(0, look_alike[1])] + model.sample_beats(
+        [int(builder.rng.random() * 30000) for _ in range(16)])
+
     builder.add_mode_ac(["A2", "B1"], 20000.0, 4.0)
     tag = builder.tag
     builder.add_malformed(31, builder.junk_beats(tag, 3), "count 31 with 3 pulses")
