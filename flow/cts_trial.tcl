@@ -19,9 +19,23 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Report insertion delay by region
-# Regions follow the floorplan's columns from west to east.
+# Regions follow the SRAM columns from west to east: the edges are the column
+# SRAMs' left and right sides.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set column_edges {}
+foreach inst [sram_instances] {
+    if {[string match u_raw_mem* [$inst getName]]} {
+        continue
+    }
+    lappend column_edges [expr {[[$inst getBBox] xMin] / double($dbu)}] [expr {[[$inst getBBox] xMax] / double($dbu)}]
+}
+set column_edges [lsort -real -unique $column_edges]
+if {[llength $column_edges] != 4} {
+    error "cts_trial: expected two SRAM columns, found edges $column_edges"
+}
+lassign $column_edges a_west a_east b_west b_east
 proc region_of {x} {
-    foreach {name east_edge} {west 1100 column_a 1783 gap 1980 column_b 2663 east 1e9} {
+    foreach {name east_edge} [list west $::a_west column_a $::a_east gap $::b_west column_b $::b_east east 1e9] {
         if {$x < $east_edge} {
             return $name
         }
@@ -31,7 +45,6 @@ set clock_pins [all_registers -clock_pins]
 foreach inst [sram_instances] {
     lappend clock_pins [get_pins [$inst getName]/clk0] [get_pins [$inst getName]/clk1]
 }
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set latencies [dict create]
 foreach pin $clock_pins {
     set arrival [get_property $pin arrival_max_rise]

@@ -15,6 +15,6 @@ report_unit_paths 2000
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -digits 3
 
 # Save a picture of the placement
-save_image -width 900 -display_option {Nets/* false} $stage_dir/detail_place.png
+save_image -resolution 2 -display_option {Nets/* false} $stage_dir/detail_place.png
 
 save_stage detail_place

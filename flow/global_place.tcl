@@ -9,6 +9,72 @@ load_stage scan_replace
 # 170,000 cells; placement repair times the design instead.
 global_placement -density 0.5
 
+# Move the SRAM port registers to their pins
+# Each read data pin allows 27.6 fF, so its capture register must sit within 100 um
+# of it, and the port-1 address pins lie at the macro's lower right corner. The
+# placer pulls these registers toward their lanes instead, so they are moved just
+# outside the macro's halo next to their pins; detailed placement legalizes them.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set moved 0
+proc move_beside {inst x y} {
+    set master [$inst getMaster]
+    $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+    $inst setPlacementStatus PLACED
+}
+proc is_flop {inst} {
+    return [regexp {__s?e?df[a-z]+_[0-9]+$} [[$inst getMaster] getName]]
+}
+foreach sram [sram_instances] {
+    set macro [$sram getBBox]
+    set outside [expr {round(15 * $dbu)}]
+    set corner_x [expr {[$macro xMax] + $outside}]
+    set low {}
+    set high {}
+    for {set bit 2} {$bit <= 8} {incr bit} {
+        set box [[$sram findITerm "addr1\[$bit\]"] getBBox]
+        lappend low [$box yMin]
+        lappend high [$box yMax]
+    }
+    set corner_y [expr {([tcl::mathfunc::min {*}$low] + [tcl::mathfunc::max {*}$high]) / 2}]
+    foreach iterm [$sram getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        if {[string match dout* $pin]} {
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$y - [$macro yMin] < $dbu} {
+                set y [expr {[$macro yMin] - $outside}]
+            } elseif {[$macro yMax] - $y < $dbu} {
+                set y [expr {[$macro yMax] + $outside}]
+            } elseif {[$macro xMax] - $x < $dbu} {
+                set x [expr {[$macro xMax] + $outside}]
+            } else {
+                set x [expr {[$macro xMin] - $outside}]
+            }
+            foreach load [$net getITerms] {
+                set inst [$load getInst]
+                if {$inst ne $sram && [is_flop $inst] && [[$load getMTerm] getName] eq "D"} {
+                    move_beside $inst $x $y
+                    incr moved
+                }
+            }
+        } elseif {[string match addr1* $pin]} {
+            foreach driver [$net getITerms] {
+                set inst [$driver getInst]
+                if {$inst ne $sram && [$driver isOutputSignal] && [is_flop $inst]} {
+                    move_beside $inst $corner_x $corner_y
+                    incr moved
+                }
+            }
+        }
+    }
+}
+puts "flow: moved $moved SRAM port registers beside their pins"
+
 check_constraints
 report_stage_timing global_place
 save_stage global_place

@@ -23,7 +23,7 @@ report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Save a picture of the congestion
-save_image -width 900 -display_option {Nets/* false} -display_option {{Heat Maps/Routing Congestion} true} \
+save_image -resolution 2 -display_option {Nets/* false} -display_option {{Heat Maps/Routing Congestion} true} \
     $stage_dir/groute_trial_congestion.png
 
 save_stage groute_trial

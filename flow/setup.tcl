@@ -33,6 +33,10 @@ proc load_stage {name} {
     }
     read_db $path
     read_sdc [stage_sdc]
+
+    # Keep repair off the platform's excluded cells
+    # Probe cells carry metal on every layer and the lpflow cells serve power domains.
+    set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
     source $::platform_dir/setRC.tcl
 }
 
