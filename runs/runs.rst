@@ -32,3 +32,35 @@ placement or global-route parasitics. Area counts cells, taps and SRAMs. Figures
      - not run
      - not run
      -
+   * - divider run (RTL 0639a44, flow fa3471c less the register move)
+     - detailed placement
+     - -0.69
+     - -7.89
+     - not run
+     - not run
+     - not run
+     - 3.6 mm2 cells and SRAMs (about 53%)
+   * - same, stock trial tree
+     - trial clock tree
+     - -6.84
+     - -1,797.6
+     - -1.33
+     - not run
+     - not run
+     -
+   * - same, trial global route
+     - global route, not finished
+     -
+     -
+     -
+     - overflow, still in extra iterations
+     - not run
+     -
+   * - port registers beside pins (RTL 0639a44, flow fa3471c)
+     - detailed placement
+     - -1.59
+     - -17.63
+     - not run
+     - not run
+     - not run
+     - as above

@@ -3,7 +3,7 @@
 include = ["signoff/toa_engine.limits.toml", "signoff/toa_engine.power.toml"]
 design = "design.json"
 
-# Flat 38,000 cells with seven SRAMs: the tools need more time than at the default size
+# Flat 170,000 cells with seven SRAMs: the tools need more time than at the default size
 patience = 4
 
 [files]

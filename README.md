@@ -7,7 +7,7 @@ reflected path. Each reply returns two 64-bit result beats with the time to 1/64
 figure and the multipath flag. The block is one flat sky130hd level at 82 MHz with four fit lanes and seven
 512x32 SRAMs, configured over a 10 MHz register ring.
 
-LAYOUT_PICTURE
+![Placed layout: seven SRAMs in two columns and the west third, cells around them](runs/placed.png)
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports, fields and registers in
 [doc/interface.rst](doc/interface.rst), and the review of the plan in [doc/design_review.rst](doc/design_review.rst).
@@ -15,10 +15,28 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports, fields and regi
 ## Status
 
 The design is **not signed off**. The RTL, its testbench and reference model, the constraints and the flow through
-detailed placement exist; clock tree, routing and GDS do not yet. Every open item stands in
-[signoff/pending](signoff/pending) with its figure.
+detailed placement exist, with a trial clock tree and a trial global route; the designed clock trunk, routing and
+GDS do not yet exist, and RTL freeze is not declared. Every open item of the sign-off stands in
+[signoff/pending](signoff/pending) with its figure. The table gives the figures of this revision; figures on the
+SRAM rest on its typical-only timing view and are estimates.
 
-TARGETS_TABLE
+| target (specification) | measured | status | commit, run |
+|---|---|---|---|
+| throughput, at most 400 cycles a reply | 397 (`bench_cycles_per_reply`) | met | 0bb2b55, `signoff --only lock,design,bench` |
+| testbench, twelve runs from the specification | 12 of 12 pass, 16 of 16 items | met | same |
+| mutants, 85% of 30 and 70% of 20 | 28 of 30, 19 of 20 | met | c861473, `signoff --only mutants` |
+| size, at most 114,000 logic cells (plan about 38,000) | 162,870 | missed | fa3471c, `signoff --only size`; runs/cell_count.rst |
+| starting utilization 46% | 45.8% (46.6% with taps) | met | fa3471c, floorplan and placement check |
+| floorplan, pins, chains, R11 and R12 placement rules | all pass | met | fa3471c, `scripts/check_placement.tcl` |
+| constraints (`signoff --early`) | lock, sdc, constrained, exceptions, taps pass | met | fa3471c, runs/port_registers.rst |
+| setup at ss, 12.195 ns, 0.37 ns, 5% OCV (placed, ideal clock) | WNS -1.59 ns, TNS -17.6 ns | missed | fa3471c, runs/port_registers.rst |
+| maximum transition 1.5 ns (placed) | 14 pins up to 1.60 ns | missed | fa3471c, detailed placement |
+| clock insertion at most 3.5 ns, skew at most 0.7 ns | 8.33 ns, 1.67 ns (stock trial tree) | missed | fa3471c, runs/trial_cts.rst |
+| global route without overflow | trial not finished | open | runs/congestion.rst |
+| hold at ss and ff, hold buffers under 8% | not run | open | |
+| static IR drop within 3% per rail | not run | open | |
+| DRC, LVS, routing, antennas, power | not run (no routed database) | open | |
+
 
 ## Tools
 
