@@ -135,8 +135,9 @@ In the last column, ``+test=`` names a testbench run, a module name an assertion
        so capture can take it for a header.
      - serious
      - The window link carries ``win_header``, which marks every header beat.
-     - ``+test=core_reset`` and ``+test=malformed`` exercise the search. A sample beat that carries the bits of the
-       pulse-0 header being searched for is not covered yet.
+     - ``+test=malformed``: after a malformed descriptor a sample beat carries the next reply's pulse-0 header
+       bits and is followed by eight sample beats; a header-blind capture changes that reply's result.
+       ``+test=core_reset`` exercises the search after a reset.
    * - R15
      - The quality formula linearized the residual with the computed delay step, but *tau* moves by the rounded
        and limited step, so the figure was wrong whenever the two differ.

@@ -86,3 +86,11 @@ cells and SRAMs fill 58% before scan, taps and repair, against the planned start
 (0.22 mm2) is larger than its band between two SRAMs (683 x 263 um, 0.18 mm2).
 
 These figures are estimates from the netlist before scan replacement, placement and repair.
+
+Lane count
+----------
+
+Four lanes give 167,983 cells. By the per-unit counts, three lanes would give about 133,000 and five about
+203,000, so no lane count within 3 to 5 comes near 38,000. ``FIT_LANES`` stays 4: three lanes would take
+1,600 / 3 = 533 cycles a reply against the specification's 400, and five would add area without raising the rate,
+which the interpolator holds at 384 cycles. Nothing was padded or cut to move the count.
