@@ -362,7 +362,7 @@ module toa_interp #(
     end
 
     // Combine, scale and saturate (stage 3). The sum never falls below
-    // -11,700 after the shift, so only the upper limit is applied.
+    // -11,708 after the shift, so only the upper limit is applied.
     logic signed [33:0] filter_sum;
     logic signed [18:0] filter_scaled;
 
