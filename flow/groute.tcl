@@ -8,16 +8,23 @@ set ::clock_tree_built 1
 read_sdc [stage_sdc]
 set_propagated_clock [all_clocks]
 
-# Route every net on met1 to met4
-# The router keeps a clock layer range off the nets that reach registers, but holds
-# every other clock net to it. Held to met3 and met4, the second tree's 1,800 short
-# nets between the H-tree taps, the gates and their leaf buffers left 59 overflow
-# after 50 rounds on run r3's tree, and 8 with every layer open (runs/r3.rst).
+# Route the trunk and H-tree arms on met3 and met4, every other net on met1 to met4
+# The router holds every clock net that reaches no register to the clock range.
+# Held to met3 and met4, the second tree's 1,800 short nets between the H-tree
+# taps, the gates and their leaf buffers left 59 overflow after 50 rounds on run
+# r3's tree, and 8 with every layer open (runs/r3.rst). Open, the trunk and the
+# first H-tree arms went to met1 and met2 (793 um of met1 on clock_branch_3) and
+# added 0.26 ns of insertion and 0.4 ns of skew. Only the trunk and arm nets keep
+# the clock range: the other clock nets are routed as signals in the first route
+# and marked as clock nets again after it.
 # Lower layers keep part of their tracks for pin access in detailed routing.
+# With 45% of met1 kept back, the first route of run r4's tree left 115 overflow
+# after 50 rounds, 42 gcells of it in the lanes' east-west traffic at x 1,900 um;
+# with 35% it cleared in 19 rounds and 5 minutes, with 6% less wire (runs/r5.rst).
 # These figures are set here and not before placement, because the placer
 # reads them too and then inflates cells.
-set_routing_layers -signal met1-met4 -clock met1-met4
-set_global_routing_layer_adjustment met1 0.45
+set_routing_layers -signal met1-met4 -clock met3-met4
+set_global_routing_layer_adjustment met1 0.35
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
@@ -45,8 +52,34 @@ puts "flow: took the non-default rule off $relaxed nets of the tree builder"
 # the strip between window 0's SRAM and the die's south edge (capacity 20,
 # usage 21). The detailed router sees the real tracks there. Overflow farther
 # than one channel (80 um) from every SRAM stops the stage.
+set routed_as_signals {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![string match clock_trunk_* [$net getName]] \
+            && ![string match clock_branch_* [$net getName]]} {
+        $net setSigType SIGNAL
+        lappend routed_as_signals $net
+    }
+}
+puts "flow: [llength $routed_as_signals] clock nets below the H-tree routed as signals"
+file delete -force $stage_dir/groute_congestion.rpt
+utl::teeStringBegin
 global_route -congestion_iterations 50 -congestion_report_file $stage_dir/groute_congestion.rpt -verbose \
     -allow_congestion
+set route_output [utl::teeStringEnd]
+foreach net $routed_as_signals {
+    $net setSigType CLOCK
+}
+
+# Read the total overflow from the router's final report
+# The router writes the congestion report only when overflow is left.
+proc total_overflow {output} {
+    set final [string first "Final congestion report" $output]
+    if {$final < 0 || ![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} \
+            [string range $output $final end] -> overflow]} {
+        error "flow: no total overflow in the router's final congestion report"
+    }
+    return $overflow
+}
 proc overflow_away_from_srams {report} {
     set reach 80.0
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -80,7 +113,16 @@ proc overflow_away_from_srams {report} {
     puts "flow: global route overflow in $edges gcells around the SRAMs, [llength $away] elsewhere"
     return $away
 }
-set away [overflow_away_from_srams $stage_dir/groute_congestion.rpt]
+set overflow [total_overflow $route_output]
+if {$overflow == 0} {
+    if {[file exists $stage_dir/groute_congestion.rpt]} {
+        error "flow: the router reports no overflow but wrote a congestion report"
+    }
+    puts "flow: global route left no overflow"
+    set away {}
+} else {
+    set away [overflow_away_from_srams $stage_dir/groute_congestion.rpt]
+}
 if {[llength $away] > 0} {
     error "flow: global route overflow away from the SRAMs at [lrange $away 0 9]"
 }

@@ -270,7 +270,7 @@ proc thaw_clock {} {
 # The detailed router takes its layers from set_routing_layers as well.
 proc start_incremental_route {} {
     set_routing_layers -signal met1-met4 -clock met2-met4
-    set_global_routing_layer_adjustment met1 0.45
+    set_global_routing_layer_adjustment met1 0.35
     set_global_routing_layer_adjustment met2 0.35
     set_global_routing_layer_adjustment met3 0.1
     set_global_routing_layer_adjustment met4 0.1

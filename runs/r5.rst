@@ -1,0 +1,83 @@
+Run r5: registered gate enables, placement wire RC from extraction, and a global route without overflow
+=======================================================================================================
+
+Run r5 builds RTL 3bcf84e from scratch in a clean clone of commit 77fa95d (``/var/cache/toa/r5``, stages at 8
+threads), with the placement wire RC taken from run r1's extraction (cdfd95b) and the global-route and post-route
+changes below applied before those stages ran. Every figure is at ss unless a corner is named.
+
+Placement and clock tree
+------------------------
+
+The stages to the tree took 26 minutes: synthesis 222 s, global placement 266 s, repair 652 s, detailed placement
+54 s, tree 313 s. The tree has the same structure as in r3 and r4::
+
+    flow: clock tree has 1894 buffers and inverters, 0 dummy loads (41052 um2 together), 821 clock gates, 0 padding stages
+    flow: cts clk insertion at ss over 14376 sinks: min 3.133 mean 3.542 max 3.752 ns, skew 0.619 ns
+    flow: cts setup at ss: WNS -0.125 ns, TNS -1.175 ns
+    flow: cts hold WNS: ss 0.279 ns, ff 0.041 ns
+
+Global route
+------------
+
+Run r4 (the same RTL, at 4 threads) left 115 overflow after the first route's 50 rounds, 42 gcells of it farther
+than 80 um from any SRAM, in a column at x 1,860 to 2,030 um from y 650 to 1,640 um. The placement is not denser
+there than r3's: cell area per 100 um bin on both tree-stage databases lies at 40 to 55% across the column, as
+elsewhere in the lanes. The gcells overflow horizontally (capacity 15 to 17, usage 16 to 19), on the band where lane
+1 and lane 3 traffic crosses westward to the residual unit and the scheduler. Horizontal tracks are the scarce ones:
+met1 carried 61% of its capacity and met3 51%, against 30% on met4.
+
+Two trials of the first route on r4's tree-stage database (3 threads each) held the 84 trunk and arm nets to met3
+and met4 and routed the other clock nets as signals:
+
+.. list-table:: First route on r4's tree
+   :header-rows: 1
+
+   * - met1 kept back
+     - rounds
+     - time
+     - overflow
+     - wire (um)
+   * - 45% (as in r3)
+     - over 50
+     - stopped after 42 min
+     - not cleared after 50 rounds, the router then took the rule off ``clock_branch_3`` and began again
+     - not reached
+   * - 35%
+     - 19
+     - 5 min 17 s
+     - 0
+     - 13,015,118
+
+The second setting is in the flow. Keeping back 35% of met1 adds about two tracks per gcell to the scarcest
+direction, and the router then needs fewer detours: 6% less wire than r4's first route (13,818,526 um). Detailed
+routing has less met1 left for pin access, which the detailed route of r5 will show.
+
+The stage's first route of r5 itself::
+
+    Total          3095433       1424092           46.01%             0 /  0 /  0
+    [INFO GRT-0303] Global routing runtime = 00:05:51
+    flow: global route left no overflow
+    flow: groute before repair setup at ss: WNS -1.441 ns, TNS -149.093 ns
+    flow: groute before repair hold WNS: ss 0.189 ns, ff -0.011 ns
+    flow: groute before repair violators: 99 slew and capacitance pins
+
+r3's first route took 28 minutes and gave -3.430 ns, TNS -406.0 ns and 382 slew and capacitance pins before repair.
+
+The router writes no congestion report when it leaves no overflow, so the stage now reads the total from the
+router's final congestion table as well, and fails when that table is missing or unparsed. The check was run on
+r4's log (115), on the 35% trial's log (0), and on a table with a letter in place of a figure, which failed.
+
+Shift-mode removal
+------------------
+
+Sign-off's shift mode times ``ring_rst_n`` as an input of ``ring_clk``, and r3's post-route database missed the
+removal check at the ring reset synchronizer's first stage by 0.721 ns. The post-route stage has a second session
+that reads the shift constraints and repairs hold there. Run on r3's ``postroute_placed.odb`` with the stage's own
+parasitics (2 threads)::
+
+    repair: before_shift ss setup WNS   9.216 ns, hold WNS  -0.721 ns
+    repair: before_shift ff setup WNS  11.405 ns, hold WNS  -0.242 ns
+    [INFO RSZ-0046] Found 4 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 2 hold buffers.
+    repair: after_shift ss setup WNS   9.216 ns, hold WNS   0.280 ns
+    repair: after_shift ff setup WNS  11.405 ns, hold WNS   0.028 ns
