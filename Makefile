@@ -166,8 +166,10 @@ handoff: $(if $(filter eco,$(REVISION)),eco-gds,gds)
 
 # Post-route repair of the base at its own figures
 postroute: droute
-	$(call run_stage,postroute,droute,flow/postroute.tcl flow/routed_repair.tcl flow/fill.tcl, \
-	  POSTROUTE_STEP=repair $(OPENROAD) flow/postroute.tcl && POSTROUTE_STEP=route $(OPENROAD) flow/postroute.tcl)
+	$(call run_stage,postroute,droute,flow/postroute.tcl flow/routed_repair.tcl flow/fill.tcl \
+	  constraints/toa_engine_shift.sdc, \
+	  POSTROUTE_STEP=repair $(OPENROAD) flow/postroute.tcl && POSTROUTE_STEP=shift $(OPENROAD) flow/postroute.tcl && \
+	  POSTROUTE_STEP=route $(OPENROAD) flow/postroute.tcl)
 
 # Own sign-off scripts
 # Each covers a target that the sign-off command does not measure. All of them

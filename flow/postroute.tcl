@@ -5,16 +5,49 @@ source [file join [file dirname [info script]] routed_repair.tcl]
 # Repair and routing run in sessions of their own, so that the router never
 # shares memory with the parasitics of the repair.
 set step $::env(POSTROUTE_STEP)
-if {$step ni {repair route}} {
-    error "flow: POSTROUTE_STEP is $step, expected repair or route"
+if {$step ni {repair shift route}} {
+    error "flow: POSTROUTE_STEP is $step, expected repair, shift or route"
 }
+set corners {ss ff}
 
 # Route the changed nets
 if {$step eq "route"} {
     read_corner_libraries ss
-    read_db $stage_dir/postroute_placed.odb
+    read_db $stage_dir/postroute_shift.odb
     route_changed_nets postroute
     save_stage postroute
+    exit
+}
+
+# Repair hold in the shift mode
+# Shift times rst_n and ring_rst_n as inputs of their own clock, so the reset
+# synchronizers' first stage has a removal check that the functional mode leaves
+# out. Run r3 missed it by 0.721 ns at ss on sign-off's extraction. The nets that
+# the functional repair changed are estimated from placement.
+if {$step eq "shift"} {
+    set spef_files [lmap corner $corners {file join $stage_dir postroute_$corner.spef}]
+    load_routed $stage_dir/postroute_placed.odb $project_root/constraints/toa_engine_shift.sdc $corners $spef_files
+    report_repair_timing before_shift $corners
+
+    set padded [pad_tie_cells]
+    set placed [record_placement]
+    set pins_before [net_pins]
+    set frozen [freeze_clock_and_flops]
+    start_incremental_route
+    est::set_parasitics_src placement
+
+    repair_timing -hold -hold_margin 0.015 -max_buffer_percent 1
+    set mended [mend_hold_endpoints $corners 0.015]
+    puts "flow: $mended delay cells added after hold repair"
+
+    legalize_changed $placed $frozen
+    unpad_tie_cells $padded
+    check_frozen $placed $frozen
+    end_incremental_route $pins_before $stage_dir/postroute_shift_congestion.rpt
+    report_repair_timing after_shift $corners
+    thaw_clock
+    write_db $stage_dir/postroute_shift.odb
+    puts "flow: wrote $stage_dir/postroute_shift.odb"
     exit
 }
 
@@ -22,7 +55,6 @@ if {$step eq "route"} {
 if {![info exists ::env(FLOW_SDC)] || ![file readable $::env(FLOW_SDC)]} {
     error "flow: FLOW_SDC is not set or not readable"
 }
-set corners {ss ff}
 read_corner_libraries $corners
 read_db $stage_dir/droute.odb
 
