@@ -592,8 +592,10 @@ Structure
        ``clkdlybuf4s15_2`` for an SRAM clock pin
      - leaf nets ``clock_leaf_*``
 
-The router keeps every clock net on met3 and met4. Met2 has 0.893 ohm/um against 0.157 ohm/um on met3 and met4, so
-1 mm of met2 adds about 90 ps to a 0.2 pF net where met3 adds about 16 ps.
+The router keeps the trunk and arm nets on met3 and met4. Met2 has 0.893 ohm/um against 0.157 ohm/um on met3 and
+met4, so 1 mm of met2 adds about 90 ps to a 0.2 pF net where met3 adds about 16 ps. The tap, head and leaf nets are
+short and route on met1 to met4 like signals, because held to met3 and met4 their 1,800 nets overflowed the global
+route.
 
 The flow clones every clock gate whose registers do not fit in one group. It splits the registers by recursive
 bisection of their placed clock pins into groups of at most 20 within 180 um, places a copy of the gate at the centre
