@@ -62,7 +62,7 @@ synth: views
 	  $(OPENROAD) flow/cell_count.tcl)
 
 floorplan: synth
-	$(call run_stage,floorplan,synth,$(SDC) flow/setup.tcl flow/floorplan.tcl,$(OPENROAD) flow/floorplan.tcl)
+	$(call run_stage,floorplan,synth,$(SDC) flow/setup.tcl flow/wire_rc.tcl flow/floorplan.tcl,$(OPENROAD) flow/floorplan.tcl)
 
 pins: floorplan
 	$(call run_stage,pins,floorplan,flow/pins.tcl,$(OPENROAD) flow/pins.tcl)

@@ -147,21 +147,10 @@ proc report_route_timing {label} {
 }
 report_route_timing "groute before repair"
 
-# Repair slew, setup and hold on global-route parasitics
-# The router reroutes the nets that repair changes, from -start_incremental to
-# -end_incremental. Both allow congestion: without it a reroute that leaves
-# overflow adds every net through the overflowing edges and routes again, up to
-# 30 times with all its congestion iterations, which had not ended after
-# 32 minutes on run fp6. The slew margin holds transitions to 0.9 ns.
-set block [ord::get_db_block]
-set masters [dict create]
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-
 # Keep repair off the clock tree
 # Left free, repair hung 144 loads on the tree's tap nets and one tap's slew
 # reached 1.25 ns.
+set block [ord::get_db_block]
 set clock_nets 0
 foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK"} {
@@ -170,14 +159,17 @@ foreach net [$block getNets] {
     }
 }
 puts "flow: $clock_nets clock nets kept from repair"
-global_route -start_incremental -allow_congestion
-repair_design -slew_margin 40 -cap_margin 20
-repair_timing -setup -setup_margin 0.05 -repair_tns 20 -max_passes 10
-repair_timing -hold -hold_margin 0.04 -max_buffer_percent 2
 
 # Legalize only the new and resized cells
 # Every other cell is locked while the placer runs. Left free, the placer moved
 # so many neighbours that 576 new buffers left 46,945 nets to reroute.
+proc cell_masters {} {
+    set masters [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    return $masters
+}
 proc lock_placed_cells {masters} {
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -195,14 +187,47 @@ proc unlock_cells {locked} {
         $inst setPlacementStatus PLACED
     }
 }
-set locked [lock_placed_cells $masters]
-puts "flow: repair added [expr {[llength [$block getInsts]] - [dict size $masters]}] cells,\
-    [llength $locked] cells locked for legalization"
-detailed_placement
-unlock_cells $locked
-check_placement -verbose
-global_route -end_incremental -allow_congestion -congestion_iterations 20 \
-    -congestion_report_file $stage_dir/groute_incremental_congestion.rpt -verbose
+
+# Repair slew, setup and hold on global-route parasitics
+# The router reroutes the nets that repair changes, from -start_incremental to
+# -end_incremental. Both allow congestion: without it a reroute that leaves
+# overflow adds every net through the overflowing edges and routes again, up to
+# 30 times with all its congestion iterations, which had not ended after
+# 32 minutes on run fp6. The slew margin holds transitions to 0.9 ns. A second
+# round wins back part of what legalization costs: on run r5 repair reached
+# -0.519 ns in its own view and -0.793 ns once its cells were legalized and
+# their nets rerouted.
+proc repair_round {round} {
+    set block [ord::get_db_block]
+    set masters [cell_masters]
+    global_route -start_incremental -allow_congestion
+    repair_design -slew_margin 40 -cap_margin 20
+    repair_timing -setup -setup_margin 0.05 -repair_tns 20 -max_passes 10
+    repair_timing -hold -hold_margin 0.04 -max_buffer_percent 2
+    set locked [lock_placed_cells $masters]
+    puts "flow: repair round $round added [expr {[llength [$block getInsts]] - [dict size $masters]}] cells,\
+        [llength $locked] cells locked for legalization"
+    detailed_placement
+    unlock_cells $locked
+    check_placement -verbose
+    set report $::stage_dir/groute_incremental_congestion.rpt
+    file delete -force $report
+    if {[cell_masters] eq $masters} {
+        global_route -end_incremental -allow_congestion
+        puts "flow: repair round $round changed no cell"
+        return
+    }
+    utl::teeStringBegin
+    global_route -end_incremental -allow_congestion -congestion_iterations 20 -congestion_report_file $report -verbose
+    set overflow [total_overflow [utl::teeStringEnd]]
+    if {$overflow > 0 && [llength [overflow_away_from_srams $report]] > 0} {
+        error "flow: the incremental route of repair round $round left overflow away from the SRAMs"
+    }
+    puts "flow: repair round $round left $overflow overflow"
+    report_route_timing "groute after repair round $round"
+}
+repair_round 1
+repair_round 2
 
 # Repair antennas with diodes
 # Diodes go in here rather than after detailed routing, where each round routed
@@ -215,11 +240,7 @@ foreach net [$block getNets] {
     }
 }
 check_antennas
-set masters [dict create]
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-set locked [lock_placed_cells $masters]
+set locked [lock_placed_cells [cell_masters]]
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -diode_only -allow_congestion
 unlock_cells $locked
 check_placement -verbose

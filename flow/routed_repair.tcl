@@ -91,12 +91,7 @@ proc annotate_routed {sdc corners spef_files} {
     read_sdc $sdc
     set_propagated_clock [all_clocks]
     set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
-    source $::platform_dir/setRC.tcl
-
-    # Estimate changed nets as the placement stages do
-    # The platform prices signal wires as met1 at 0.89 ohm/um, and sign-off's
-    # extraction of run r1 gave long nets about 1.3 ohm/um.
-    set_wire_rc -signal -resistance 1.3e-3 -capacitance 2.0e-4
+    source $::flow_dir/wire_rc.tcl
 }
 
 # Report the figures that repair must move

@@ -57,14 +57,7 @@ proc load_stage {name} {
     # Keep repair off the platform's excluded cells
     # Probe cells carry metal on every layer and the lpflow cells serve power domains.
     set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
-    source $::platform_dir/setRC.tcl
-
-    # Estimate signal wires as the extracted layout has them
-    # The platform prices every signal wire as met1. On run r1, sign-off's
-    # extraction gave nets of 20 um and more 1.7 to 1.9 times the resistance of
-    # an estimate at 0.75 ohm a micron, and about the same capacitance, so
-    # repair before routing left long nets too weak (runs/r3.rst).
-    set_wire_rc -signal -resistance 1.3e-3 -capacitance 2.0e-4
+    source $::flow_dir/wire_rc.tcl
 }
 
 proc save_stage {name} {

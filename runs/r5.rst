@@ -63,6 +63,60 @@ The stage's first route of r5 itself::
 
 r3's first route took 28 minutes and gave -3.430 ns, TNS -406.0 ns and 382 slew and capacitance pins before repair.
 
+Repair on global-route parasitics, the incremental route and five rounds of diodes followed::
+
+    [INFO RSZ-0034] Found 299 slew violations.
+    [INFO RSZ-0038] Inserted 216 buffers in 163 nets.
+    [INFO RSZ-0094] Found 577 endpoints with setup violations.
+        final |      27 |     630 |      140 |      1 |   115 |    +0.1% |   -0.519 |      -47.2 |      -16.4 |    154 |
+    [INFO RSZ-0032] Inserted 16 hold buffers.
+    Total          3095433       1423749           46.00%             0 /  0 /  0
+    [INFO GRT-0015] Inserted 7841 diodes.
+    [INFO ANT-0002] Found 11 net violations.
+    flow: groute setup at ss: WNS -0.793 ns, TNS -26.014 ns
+    flow: groute hold WNS: ss 0.309 ns, ff 0.042 ns
+    flow: groute violators: 59 slew and capacitance pins
+    flow: groute took 1119 s
+
+.. list-table:: Global route stage, r3 against r5
+   :header-rows: 1
+
+   * - figure
+     - r3
+     - r5
+   * - stage time
+     - 6,693 s
+     - 1,119 s
+   * - first route
+     - 28 min 39 s, 9 gcells of overflow by the SRAMs
+     - 5 min 51 s, no overflow
+   * - setup before repair (WNS / TNS, ns)
+     - -3.430 / -406.0
+     - -1.441 / -149.1
+   * - setup after repair (WNS / TNS, ns)
+     - -1.667 / -76.0
+     - -0.793 / -26.0
+   * - hold after repair, ss / ff (ns)
+     - +0.398 / +0.043
+     - +0.309 / +0.042
+   * - slew and capacitance pins after repair
+     - 289
+     - 59
+   * - incremental route
+     - 98 overflow
+     - 0 overflow
+   * - antenna nets left after five diode rounds
+     - 12
+     - 11
+
+Repair reached -0.519 ns in its own view, and legalizing its 346 new and about 800 resized cells with every other cell
+locked, then routing their nets, lost 0.27 ns of that. The worst paths now lie inside the lanes: the model
+multiplier of lane 1 (``final_amp[7]`` to ``u_model_mul/low_product[22]``, -0.793 ns), the solve unit's
+normalizing shift in lanes 0, 3 and 2 (``pass_v`` and ``pass_u`` to ``shift_signal``, -0.56 to -0.73 ns) and the
+residual unit's accumulator carry (-0.490 ns, 83 endpoints). The detailed route was started at -0.793 ns, not the
+0.3 ns that should precede it, because the post-route stage repairs on extracted parasitics and one routed run
+fits the time left.
+
 The router writes no congestion report when it leaves no overflow, so the stage now reads the total from the
 router's final congestion table as well, and fails when that table is missing or unparsed. The check was run on
 r4's log (115), on the 35% trial's log (0), and on a table with a letter in place of a figure, which failed.

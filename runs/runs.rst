@@ -328,3 +328,43 @@ placement or global-route parasitics. Area counts cells, taps and SRAMs. Figures
      -
      - route clean, 0 antenna nets
      - clock insertion 5.748 ns, skew 1.545 ns
+   * - r4's tree, arms on met3 and met4, 45% of met1 kept back (3 threads), r5.rst
+     - first global route, stopped
+     -
+     -
+     -
+     - not cleared after 50 rounds, stopped after 42 min
+     - not run
+     -
+   * - same, 35% of met1 kept back (3 threads), r5.rst
+     - first global route
+     -
+     -
+     -
+     - 0 after 19 rounds (5 min 17 s)
+     - not run
+     -
+   * - r5 (RTL 3bcf84e, flow 5c0115f, 8 threads), r5.rst
+     - clock tree
+     - -0.125
+     - -1.175
+     - +0.279 (ss), +0.041 (ff)
+     - not run
+     - not run
+     -
+   * - same, global route before repair
+     - first global route
+     - -1.441
+     - -149.1
+     - +0.189 (ss), -0.011 (ff)
+     - 0 after 50 rounds allowed (5 min 51 s)
+     - not run
+     -
+   * - same, global route after repair and diodes
+     - global route
+     - -0.793
+     - -26.0
+     - +0.309 (ss), +0.042 (ff)
+     - 0 after the incremental route
+     - not run
+     - 11 antenna nets left after five diode rounds
