@@ -337,3 +337,121 @@ Sign-off's timing groups on ``postroute.odb`` (same command as above, 10 minutes
 Setup improved from -1.938 to -1.038 ns, short of the stage's own -0.504 ns, because the changed nets were
 estimated from placement. Hold in the functional mode stays met, and the clock is unchanged, as the stage keeps it
 frozen. The worst transition now sits on a net that an antenna diode of the route step joined.
+
+Where the clock's insertion grows after the tree stage
+------------------------------------------------------
+
+Every clock pin's arrival and slew at ss was timed on r3 under three parasitics: the tree stage's placement
+estimate (``cts.odb``), the global-route estimate (``groute.odb``) and sign-off's extraction of ``droute.odb``.
+Copying only the clock nets' parasitics from sign-off's SPEF into an otherwise estimated session reproduced the full
+figures (5.757, 4.743 and 1.565 ns), so the clock nets can be priced one class at a time.
+
+.. list-table:: Segments of the latest register's clock path (``g_lane[3].u_lane/product_s[13]``), ns
+   :header-rows: 1
+
+   * - segment (budget)
+     - placement
+     - global route
+     - extracted
+   * - trunk (1.0)
+     - 1.226
+     - 1.239
+     - 1.538
+   * - distribution (1.4)
+     - 1.597
+     - 2.466
+     - 3.541
+   * - head (0.4)
+     - 0.346
+     - 0.352
+     - 0.349
+   * - leaf (0.4)
+     - 0.330
+     - 0.330
+     - 0.328
+   * - insertion
+     - 3.499
+     - 4.388
+     - 5.757
+
+.. list-table:: Extracted clock with one class of parasitics changed (ns)
+   :header-rows: 1
+
+   * - clock-net parasitics
+     - min
+     - mean
+     - max
+     - skew
+   * - sign-off's extraction
+     - 4.192
+     - 4.743
+     - 5.757
+     - 1.565
+   * - the 85 trunk and arm nets from the placement estimate
+     - 3.139
+     - 3.541
+     - 3.745
+     - 0.606
+   * - trunk and arm resistance scaled to the estimate's
+     - 2.901
+     - 3.307
+     - 3.579
+     - 0.678
+   * - trunk and arm capacitance scaled to the estimate's
+     - 4.583
+     - 5.133
+     - 5.425
+     - 0.842
+   * - tap nets from the estimate
+     - 4.193
+     - 4.743
+     - 5.743
+     - 1.550
+   * - head and leaf nets from the estimate
+     - 4.202
+     - 4.748
+     - 5.761
+     - 1.559
+
+The growth is the resistance of the trunk and the arms. The 23 nets under the trunk's rule have 19.0 mm of wire on
+met1 and met2 and 3 um on met3: the rule sets double width and spacing on met3 and met4 only, and with the clock
+open to every layer the router kept those nets off the layers that carry the rule. The estimate prices them as
+met3. From the driver to the farthest load, their resistance is 8.5 times the estimate on the trunk and 9.4 times
+on the first two levels of arms, which also detour (``clock_branch_3_2`` is 1,962 um long for a span of 672 um).
+The slew at the arms' ends reaches 1.19 and 1.63 ns, which slows the next inverters by 0.66 ns more. Capacitance is
+not the cause: extracted capacitance lies at 0.80 to 1.05 times the estimate in every class of clock net, with 42%
+of it coupling, which sign-off grounds at its full value.
+
+A fit over every clock net gives the extracted figures per layer, against the platform's 0.893 ohm/um on met1 and
+met2:
+
+.. list-table:: Extracted wire per layer at ss
+   :header-rows: 1
+
+   * - layer
+     - R (ohm/um)
+     - ground C (fF/um)
+     - coupling C (fF/um)
+   * - met1
+     - 1.66
+     - 0.113
+     - 0.067
+   * - met2
+     - 1.62
+     - 0.086
+     - 0.082
+   * - met3
+     - 0.130
+     - 0.113
+     - 0.116
+   * - met4
+     - 0.133
+     - 0.105
+     - 0.111
+
+With these as the layer RC, r3's ``groute.odb`` gives 4.223, 4.757 and 5.782 ns with 1.559 ns of skew, within 1% of
+sign-off. The flow now uses them (``flow/wire_rc.tcl``), and holds the trunk and arm nets to met3 and met4 at global
+route. Priced on met3 and met4 with the arms' detours, the same tree models at about 3.87 ns and 0.79 ns of skew.
+Parallel drivers on ``clock_trunk_2`` and the first arms, splitting the one node that drives 18 taps, and slower
+heads on the earliest ungated groups would each take 0.05 to 0.15 ns more, by the same substitution. These are
+models on r3's wires, not routes.
