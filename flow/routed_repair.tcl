@@ -489,9 +489,10 @@ proc end_incremental_route {pins_before report} {
 # Route in detail, freeing pins without access
 # On a routed block the router can stop with DRT-1231 on a pin beside a new cell
 # whose own net was not touched. The wire of that net is then removed and the
-# route repeated.
+# route repeated. Each attempt can name another pin: run r5's post-route stage
+# met one on each of its first three attempts, all on reset pins of lane 3.
 proc route_in_detail {args} {
-    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    for {set attempt 1} {$attempt <= 10} {incr attempt} {
         utl::teeStringBegin
         set failed [catch {detailed_route {*}$args} message]
         set output [utl::teeStringEnd]
@@ -514,7 +515,7 @@ proc route_in_detail {args} {
         }
         puts "flow: freed the nets of [expr {[llength $pins] / 2}] pins without access point, routing again"
     }
-    error "flow: pins still have no access point after three routes"
+    error "flow: pins still have no access point after ten routes"
 }
 
 # Repair antennas on the rerouted nets

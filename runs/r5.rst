@@ -135,3 +135,40 @@ parasitics (2 threads)::
     [INFO RSZ-0032] Inserted 2 hold buffers.
     repair: after_shift ss setup WNS   9.216 ns, hold WNS   0.280 ns
     repair: after_shift ff setup WNS  11.405 ns, hold WNS   0.028 ns
+
+Detailed route
+--------------
+
+``make droute`` ran at 10 threads and took 5,684 s. The first route needed ten iterations (122,336 violations
+after the first, r3 104,613) and 41 minutes. Check_antennas then found 177 nets, and three rounds of diodes and
+rerouting took them to 5, 1 and 0::
+
+    [INFO ANT-0002] Found 177 net violations.
+    flow: antenna repair round 1
+    [INFO GRT-0015] Inserted 398 diodes.
+    [INFO ANT-0002] Found 5 net violations.
+    flow: antenna repair round 2
+    [INFO ANT-0002] Found 1 net violations.
+    flow: antenna repair round 3
+    [INFO ANT-0002] Found 0 net violations.
+
+Every round ended with no router violation. The rounds cost 23 minutes together, because each one repeats the
+router's pin access and first iterations on the whole block. The diodes placed at global route took that stage's
+nets over the ratio to 11, but the detailed route's wires differ from the guides and left 177.
+
+Post-route stage
+----------------
+
+The stage's own extraction of ``droute.odb`` (the kit's OpenRCX rules, maximum RC at ss) and its repair at 10
+threads::
+
+    repair: before ss setup WNS  -0.901 ns, hold WNS   0.319 ns
+    repair: before ff setup WNS   3.706 ns, hold WNS   0.046 ns
+    repair: before setup TNS -46.932 ns, hold TNS 0.000 ns
+    repair: before slew violators 141, capacitance violators 16
+    flow: repair added 23, resized 73, moved 36 and removed 0 cells, none of them frozen
+    repair: after  ss setup WNS  -0.346 ns, hold WNS   0.319 ns
+    repair: after  setup TNS -11.628 ns, hold TNS 0.000 ns
+    repair: after  slew violators 85, capacitance violators 8
+
+r3's stage read -1.912 ns before and -0.504 ns after on the same rules.
