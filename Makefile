@@ -108,7 +108,7 @@ groute: cts
 	$(call run_stage,groute,cts,flow/groute.tcl,$(OPENROAD) flow/groute.tcl)
 
 droute: groute
-	$(call run_stage,droute,groute,flow/droute.tcl,$(OPENROAD) flow/droute.tcl)
+	$(call run_stage,droute,groute,flow/droute.tcl flow/router_check.tcl,$(OPENROAD) flow/droute.tcl)
 
 finish: postroute
 	$(call run_stage,finish,postroute,flow/finish.tcl flow/fill.tcl,$(OPENROAD) flow/finish.tcl)
@@ -122,7 +122,7 @@ layout: gds
 # The ECO runs in three sessions: shift-mode repair, functional repair, then the
 # route and the views. With ECO_SPEF_DIR set, both repairs read sign-off's
 # parasitics from that folder, so they join the hash.
-ECO_INPUTS = flow/eco.tcl flow/routed_repair.tcl flow/fill.tcl
+ECO_INPUTS = flow/eco.tcl flow/routed_repair.tcl flow/router_check.tcl flow/fill.tcl
 ECO_SPEF = $(if $(ECO_SPEF_DIR),$(addprefix $(ECO_SPEF_DIR)/,ss_100C_1v60.spef tt_025C_1v80.spef ff_n40C_1v95.spef))
 
 .PHONY: eco-shift eco-repair eco eco-gds postroute
@@ -166,7 +166,7 @@ handoff: $(if $(filter eco,$(REVISION)),eco-gds,gds)
 
 # Post-route repair of the base at its own figures
 postroute: droute
-	$(call run_stage,postroute,droute,flow/postroute.tcl flow/routed_repair.tcl flow/fill.tcl \
+	$(call run_stage,postroute,droute,flow/postroute.tcl flow/routed_repair.tcl flow/router_check.tcl flow/fill.tcl \
 	  constraints/toa_engine_shift.sdc, \
 	  POSTROUTE_STEP=repair $(OPENROAD) flow/postroute.tcl && POSTROUTE_STEP=shift $(OPENROAD) flow/postroute.tcl && \
 	  POSTROUTE_STEP=route $(OPENROAD) flow/postroute.tcl)

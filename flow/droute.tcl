@@ -32,6 +32,8 @@ for {set round 1} {$round <= 3} {incr round} {
         -droute_end_iter 64 -verbose 1
 }
 check_antennas -report_file $stage_dir/droute_antennas.rpt
+source $flow_dir/router_check.tcl
+check_router_violations $stage_dir/droute_drc.rpt
 if {![design_is_routed]} {
     error "flow: unrouted nets remain after detailed routing"
 }

@@ -18,6 +18,7 @@ if {[info exists ::env(FLOW_THREADS)]} {
 set_thread_count $thread_count
 
 source $flow_dir/fill.tcl
+source $flow_dir/router_check.tcl
 
 # Corners with their Liberty and sign-off extraction names
 set corner_names [dict create ss ss_100C_1v60 tt tt_025C_1v80 ff ff_n40C_1v95]
@@ -542,6 +543,7 @@ proc repair_antenna_rounds {name rounds} {
         route_in_detail -output_drc $::stage_dir/${name}_drc.rpt -droute_end_iter 64 -verbose 1
     }
     check_antennas -report_file $::stage_dir/${name}_antennas.rpt
+    check_router_violations $::stage_dir/${name}_drc.rpt
     if {![design_is_routed]} {
         error "flow: unrouted nets remain after the $name route"
     }
