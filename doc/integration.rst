@@ -521,10 +521,11 @@ The timing views, netlist, parasitics and GDS differ.
      - 1.0 ns
    * - instances touched
      -
-     - at most 4%; 1.38% in the trial on run r1, 1,905 of them antenna diodes, largest move 9.62 um
+     - at most 4%; 0.15% in the trial on run r3 (316 of 209,102: 121 repeaters, 127 resized, 60 moved, 7 hold
+       buffers, 61 antenna diodes), largest move 9.62 um
    * - hold-buffer area
      - 2,092 um2, 209 buffers, 0.12% of cell area (run r1)
-     - 1,231 um2, 123 buffers in the trial on run r1
+     - 70.1 um2, 7 buffers in the trial on run r3
    * - views
      - ``build/handoff/base/``
      - ``build/handoff/eco/``

@@ -171,4 +171,86 @@ threads::
     repair: after  setup TNS -11.628 ns, hold TNS 0.000 ns
     repair: after  slew violators 85, capacitance violators 8
 
-r3's stage read -1.912 ns before and -0.504 ns after on the same rules.
+r3's stage read -1.912 ns before and -0.504 ns after on the same rules. The second session repaired the shift
+mode's removal at the ring reset synchronizer with 2 hold buffers (``after_shift ss hold WNS 0.319 ns, ff
+0.046 ns``). The third session, the detailed route of the changed nets, did not converge::
+
+    [ERROR DRT-1231] Pin g_lane\[3\].u_lane/frac\[94\]$_DFFE_PN0P_/RESET_B does not have access point
+    flow: freed the nets of 1 pins without access point, routing again
+    [ERROR DRT-1231] Pin g_lane\[3\].u_lane/frac\[16\]$_DFFE_PN0P_/RESET_B does not have access point
+    flow: freed the nets of 1 pins without access point, routing again
+    [INFO DRT-0199]   Number of violations = 3918.
+    [INFO DRT-0199]   Number of violations = 1688.
+    [INFO DRT-0199]   Number of violations = 1300.
+    (1,300 in each of the remaining 60 iterations)
+
+The 1,300 are 1,093 shorts and 204 spacing violations over met1 to met4 in the middle of the core (x 1,300 to
+2,300 um, y 800 to 1,300 um). Of the 824 nets that they name, 101 are nets that the repair changed and 390 kept
+their wires from ``droute.odb``; the clock trunk and arm nets appear in 106. The stage then went on to its antenna
+rounds, since nothing checked the router's count, and was stopped. A second trial of the route step that kept the
+wires of the 23 nets under the trunk's rule (instead of freeing them) stopped at 1,593 violations in the same way,
+so the rule nets are not the cause. r3's post-route route and the ECO route on r3 (``route_changed_nets`` of the
+same procedures) converged to no violation. The cause is not found. The detailed route and the stage now fail on
+any router violation left (a17c900), and a pin without an access point gets up to ten routes (04db6c3).
+
+Sign-off on the detailed route
+------------------------------
+
+The finish stage (fill, decap replacement beside ``and2_0``: 34 cells) and the GDS were run on ``droute.odb`` in a
+separate folder, and ``signoff run signoff/toa_engine.toml -j 6`` on the result (``/var/cache/toa/r5s``, 2,450 s
+to the timing groups)::
+
+    OPEN  slack        44 of 48 items passed
+        fail setup/func/ss_100C_1v60: -0.91065 ns (at least 0), u_residual/carry_in$_DFF_P_/Q to u_residual/accumulator[5]$_DFFE_PP_/D; 153 of 38659 endpoints miss, by 47.34 ns in all
+        fail removal/shift/ss_100C_1v60: -0.65192 ns (at least 0), ring_rst_n to u_ring_reset/u_sync/stage1$_DFF_PN0_/RESET_B; 4 of 2075 endpoints miss
+    OPEN  electrical   11 of 19 items passed
+        fail slew/func/ss_100C_1v60: 142 pins over; worst g_lane[0].u_lane/u_solve/solved_v[14]$_DFFE_PP_/D 2.524 ns (at most 1.5)
+        fail capacitance/func/ss_100C_1v60: 16 pins over; worst gain9262/X 330.8 fF (at most 198.7)
+        fail capacitance/func/tt_025C_1v80: 2 pins over; worst u_tmpl_mem_1/u_macro/dout0[5] 59.12 fF (at most 27.56)
+    OPEN  clocks       14 of 16 items passed
+        fail slew/func/tt_025C_1v80: 259.12 ps (at most 150), u_ring_node/packet[5][7]$_DFFE_PP_/CLK; 51 of 14505 pins over
+    FAIL  antenna      1 of 2 items passed
+        fail pending/*: nothing fails under the pending row toa_engine:antenna: remove the row
+    FAIL  rtl          7 of 8 items passed
+        fail pending/*: nothing fails under the pending row toa_engine:rtl: remove the row
+    PASS  lvs          10 of 10 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  equiv        6 of 6 items passed
+
+    check_clock: insertion 3.674 ns (limit 3.5), skew 0.636 ns (limit 0.7)
+
+Hold in the functional mode is met at every corner (worst +0.322 ns at ss, +0.119 ns at tt, +0.048 ns at ff).
+The shift-mode removal is the miss that the post-route stage's second session repairs, which this layout did not
+get.
+
+.. list-table:: Extracted figures, r3 against r5 (both on the detailed route, before post-route repair)
+   :header-rows: 1
+
+   * - figure
+     - r3
+     - r5
+   * - setup at ss (WNS / TNS, endpoints)
+     - -1.938 ns / -95.7 ns, 256
+     - -0.911 ns / -47.3 ns, 153
+   * - pins over 1.5 ns at ss
+     - 490
+     - 142
+   * - pins over their capacitance limit at ss
+     - 15
+     - 16
+   * - clock insertion / skew (``check_clock.tcl``, ss)
+     - 5.757 / 1.565 ns
+     - 3.674 / 0.636 ns
+   * - clock slew at tt
+     - 2 pins over, 150.05 ps
+     - 51 pins over, 259 ps, all in the ring node
+   * - antenna, rtl, lvs
+     - antenna and rtl not passed, lvs not run
+     - pass
+
+Holding the trunk and arms to met3 and met4 brought the clock within 0.17 ns of its insertion limit and within its
+skew limit, and the stage's own extraction (-0.901 ns) read sign-off's setup (-0.911 ns) within 10 ps. The worst
+path is now the residual unit's 104-bit adder: ``carry_in`` to ``accumulator[5]`` through the carry and the sign
+bit, which selects every accumulator bit in the divide steps. The ring node's clock leaves are new misses at tt:
+the tree builder sized them with the platform's met3 clock estimate, and they routed on met1 and met2.

@@ -1,0 +1,85 @@
+ECO trial on run r3
+===================
+
+The hold and transition ECO (``flow/eco.tcl`` at commit 77fa95d, with the three fixes that its trial on run r1
+called for) ran on run r3's post-route database, after the finish stage, at 3 threads. It extracted the base
+itself with the kit's rules, as ``make signoff`` does, and repaired at the ECO's figures: 60 ps of hold
+uncertainty and a 1.0 ns transition limit.
+
+.. list-table:: Steps
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - finish
+     - 81 s
+     - ``final.odb``
+   * - shift (extraction at three corners, hold repair)
+     - 527 s
+     - hold WNS -0.742, -0.405, -0.262 ns (ss, tt, ff) to +0.280, +0.072, +0.020 ns, 7 hold buffers
+   * - func (transition, then hold)
+     - 307 s
+     - 121 repeaters, 127 cells resized, 60 moved, no hold buffer; setup at ss -1.035 to -0.703 ns; slew
+       violators at the 1.0 ns bar 2,617 to 606
+   * - route (23 rule nets freed, three antenna rounds: 18, 2, 0 nets)
+     - 6,340 s
+     - no router violation
+   * - ``scripts/check_eco.tcl``
+     - 33 s
+     - pass
+   * - GDS
+     - 32 s
+     - ``eco.gds``
+
+The project's check::
+
+    hold buffers 7 70.1 um2 / antenna diodes 61 152.6 / other added 121 2497.4
+    resized 127 / moved 60 (longest 9.62 um, gain9568) / removed 0
+    touched 316 of 209102 instances, 0.15% (limit 4.0%)   PASS
+
+Against the trial on r1 (2,833 instances, 1.38%, of them 1,905 diodes), the ECO on a routed base that already meets
+hold in both modes needs a tenth of the changes. The faults of r1's trial are gone: every changed cell lies in its
+row's orientation and LVS passes, and the hold-buffer count equals the buffers that the shift step added.
+
+Sign-off
+--------
+
+``signoff run signoff/toa_engine_eco.toml -j 3`` passed design, size, bench, structure, coverage, crossings,
+placement, power, ``equiv`` (6 of 6) and ``frozen`` (6 of 6). Antenna, rtl and lvs passed every item and failed
+only on their pending rows, which have been removed. The run was then stopped after 85 minutes, with the machine
+short of memory (its main process held 14.3 GB, its layout tools 9.5 GB more), before it gave its verdicts on
+slack, electrical, clocks, DRC, routing, grid and IR drop. Its timing reports were already written. Their worst
+entries, which are not sign-off's verdicts:
+
+.. list-table:: Worst entries of sign-off's timing reports on ``eco.odb``
+   :header-rows: 1
+
+   * - check
+     - ss
+     - tt
+     - ff
+   * - setup, func
+     - -0.779 ns
+     - +2.337 ns
+     - +3.579 ns
+   * - hold, func, 60 ps uncertainty
+     - +0.272 ns
+     - +0.047 ns
+     - +0.009 ns
+   * - hold, shift
+     - +0.272 ns
+     - +0.047 ns
+     - not written
+   * - pins over 1.0 ns
+     - 1,168
+     - 318
+     - 78
+
+The effective constraints of the run hold ``set_clock_uncertainty -hold 0.060000`` on both clocks and
+``set_max_transition 1.000000 [current_design]``, and the slew report's limit column reads 1.000000, so the ECO's
+bars are the ones applied. Setup at ss stays r3's own miss. The transitions are the ECO's miss: the worst pins
+(``u_residual/operand[6]`` SCE at 3.79 ns, ``gain10855/A`` at 3.60 ns, antenna diodes) are the same before and
+after the functional step, and ``repair_design`` reported none left, so the repair did not see them. The
+parasitics that it times with (the nets that it changes estimated from placement over the base's extraction) are
+the likely cause; this is not yet traced.

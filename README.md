@@ -24,27 +24,31 @@ solve start a cycle early. The clock tree clones each clock gate per group of re
 ([runs/clock_plan.rst](runs/clock_plan.rst)). Every SRAM input is buffered at its pin, global routing repairs on its
 own parasitics and places antenna diodes, and a post-route stage repairs the routed database.
 
-Run r3 ([runs/r3.rst](runs/r3.rst)) takes r2's placement with the second tree (insertion 3.75 ns and skew 0.60 ns
-at the tree stage on placement parasitics, against 3.5 and 0.7 ns) through global routing, which now routes the
-clock on every layer and accepts overflow only around the SRAMs. It reached -1.67 ns of setup and +0.04 ns of hold
-there, and its detailed route was started without the 0.3 ns of setup that should precede it. Between the tree
-stage and global route the worst paths lose about 2 ns, mostly on long nets that the router detours over met1 and
-met2, and the clock gains 0.26 ns where the trunk and H-tree arms left met3 and met4. r3's detailed route ended
-with no router violation and no antenna net, and sign-off's extraction and timing groups on it (before post-route
-repair) gave setup -1.94 ns at ss on 256 endpoints against r1's -5.42 ns, hold met in the functional mode at every
-corner, port-register skew within its limit, 490 pins over the transition limit, and a clock insertion of 5.76 ns
-with 1.57 ns of skew, which is now the largest miss. The post-route stage then brought setup to -1.04 ns on
-sign-off's extraction (199 endpoints) and 416 pins over the transition limit. The RTL of commit
-3bcf84e improves the tree stage from -0.33 to -0.15 ns (trial r4), but its first global route overflowed in a
-column of the east half, not yet traced.
+Run r5 ([runs/r5.rst](runs/r5.rst), commit 5c0115f, RTL 3bcf84e) is the best layout so far. It was built from
+a clean clone through detailed routing at 8 and 10 threads. Its global route holds the clock trunk and H-tree arms
+to met3 and met4 and keeps back 35% of met1, which cleared the first route in 6 minutes with no overflow, and the
+global-route stage took 19 minutes against r3's 112. The detailed route ended with no router violation and no
+antenna net. Sign-off on that route (with fill, without post-route repair) passes LVS, routing, antennas, the RTL
+comparison, the grid and IR drop (0.56%), and hold in the functional mode at every corner. It misses setup at ss by
+0.91 ns on 153 endpoints (r3: 1.94 ns on 256), with the residual unit's 104-bit adder as the worst path, and
+142 pins break the transition limit (r3: 490). The clock's insertion is 3.67 ns against 3.5 ns, with 0.64 ns of
+skew within its 0.7 ns (r3: 5.76 and 1.57 ns), and 51 clock pins of the ring node exceed the 150 ps slew at tt.
+The shift mode's removal at the ring reset synchronizer is repaired by the post-route stage's new second session,
+but r5's post-route route did not converge (1,300 router violations for 60 iterations, cause not found), so the
+signed-off figures are those of the detailed route. Sign-off's DRC of r5 is given in runs/r5.rst.
 
-The ECO revision's stage (`make eco`) has run to its end on r1 and through sign-off at the ECO's bars
-([runs/eco_r1.rst](runs/eco_r1.rst)). It touched 1.38% of the instances (1,905 of them antenna diodes), moved no
-cell more than 9.62 um, and kept the frozen items and the base's logic (`frozen`, `equiv`), but sign-off showed three
-faults of the stage (two clock trunk nets left open by the router, four cells restored with a flipped orientation,
-and a hold-buffer count that missed buffers inside modules), each now fixed, and r1's own misses. `make signoff`
-now builds and judges both revisions in one run. Every open item stands in [signoff/pending](signoff/pending) with
-its figure. Figures on the SRAM rest on its typical-only timing view and are estimates.
+The flow's estimates now price each layer as sign-off's extraction does (met1 and met2 at about 1.65 ohm/um, where
+the platform gives 0.89), which predicted r3's extracted clock within 1% at global route. With them run r6 (same
+RTL, 2 threads, global route only) reads -1.22 ns at global route, and global-route repair now runs two rounds.
+
+The ECO revision's stage ran on r3's post-route database ([runs/eco_r3.rst](runs/eco_r3.rst)). It touched 0.15%
+of the instances (316 of 209,102), moved no cell more than 9.62 um, added 7 hold buffers (70 um2), and kept the
+frozen items and the base's logic. With 60 ps of hold uncertainty, hold is met at every corner in sign-off's timing
+reports. Its sign-off was stopped for memory before its verdicts on slack, electrical, clocks and DRC; the reports
+show 1,168 pins over the ECO's 1.0 ns at ss that the stage's repair did not see. `make signoff` builds and judges
+both revisions in one run and has not yet been run end to end. Every open item stands in
+[signoff/pending](signoff/pending) with its figure. Figures on the SRAM rest on its typical-only timing view and are
+estimates.
 
 **RTL freeze** is declared at commit b35b479, with coverage at 100% of lines and 99.8% of branches in CI
 (`make ci`). From there on an RTL change needs a reason from a report, a review or a failing test, written in its
@@ -54,40 +58,40 @@ the same for the fit lane's shared multiplier operand selects, and 3bcf84e regis
 the solve start and the model multiplier's selects from their next-state terms (assertions, an induction proof and a
 cycle-exact comparison show them equal to the old signals).
 
-![Routed layout (run r1): the SRAM rows along the south and north edges, signal and clock wires between them](runs/routed.png)
+![Detailed route of run r5: the SRAM rows along the south and north edges, signal and clock wires between them](runs/r5_routed.png)
 
-The table gives each target of the specification with the base revision's figures from run r1 and the ECO
-revision's from its trial on r1 (flow 8e626b2, sign-off at the ECO's bars of 60 ps hold uncertainty and 1.0 ns
-transition). Neither revision is signed off.
+The table gives each target of the specification with the base revision's figures from sign-off on run r5's
+detailed route (commit 5c0115f, finish stage on `droute.odb`, `signoff run -j 6`, runs/r5.rst) and the ECO
+revision's from its trial on run r3 (flow 77fa95d, runs/eco_r3.rst). Neither revision is signed off.
 
-| target (specification) | base (r1, e0cc0f0) | ECO (trial on r1) | status | run |
+| target (specification) | base (r5, 5c0115f) | ECO (trial on r3) | status | run |
 |---|---|---|---|---|
-| throughput, at most 400 cycles a reply | 397 (`bench_cycles_per_reply`) | same RTL | met | r1, `make signoff`; ECO sign-off |
-| testbench, twelve runs from the specification | 12 of 12 pass, 16 of 16 items | 16 of 16 items | met | same |
-| coverage, 90% of lines and of branches | 100% of lines, 99.8% of branches | passes | met | same |
-| mutants, 85% of 30 and 70% of 20 | 29 of 30, 19 of 20 | passes | met | same |
-| gate-level runs on the synthesized and final netlists | every run passes | 24 of 24 | met | same |
-| equivalence, synthesized against final netlist | passes (with `scan_en` at 0) | passes, and ECO against base | met | same |
-| equivalence, RTL against final netlist | 1,764 of 14,307 registers not shown equal; r2's synthesized netlist passes | 2,257 of 14,461 (r1's netlist) | missed | r1; runs/r2.rst |
-| four-state run, no unknown control output after reset | passes | not run | met (base) | r1, `scripts/xprop.py` |
-| scan shift through every chain of the final netlist | 8 x 1,764 + 146 flops, passes | not run | met (base) | r1, `scripts/scan_shift.py` |
-| size, at most 525,000 logic cells (plan about 175,000) | 172,710 | passes | met | r1; `signoff --only size` |
-| starting utilization 46% | 46.8% | placement passes | met | r1, `scripts/check_placement.tcl` |
-| floorplan, pins, chains, R11 and R12 placement rules | all pass on the detailed placement | passes | met | r1 |
-| constraints (`sdc`, `constrained`, `exceptions`) | pass | pass | met | r1; ECO sign-off |
-| setup at ss, 12.195 ns, 0.37 ns, 5% OCV (extracted) | WNS -5.418 ns, TNS -1,278 ns, 1,158 endpoints; r3 routed -1.938 ns (256 endpoints), after post-route repair -1.038 ns (199) | -5.016 ns, 977 endpoints | missed | r1; runs/worst_paths.rst, runs/eco_r1.rst; r3 (8e626b2) runs/r3.rst |
-| hold at every corner (extracted; ECO with 60 ps uncertainty) | -0.373 ns (ss), -0.427 ns (tt), -0.302 ns (ff); r3 routed: met in func, removal in shift -0.721 ns | -0.367 (ss), -0.371 (tt), -0.263 ns (ff) | missed | same |
-| maximum transition 1.5 ns (ECO 1.0 ns), extracted | 681 pins over at ss, worst 5.60 ns; r3 routed 490, after post-route repair 416 | 2,125 pins over 1.0 ns at ss, worst 7.99 ns | missed | same |
-| clock insertion at most 3.5 ns, skew at most 0.7 ns (extracted, ss) | 6.33 ns (mean 4.82), skew 1.91 ns; r3 routed 5.76 ns (mean 4.74), skew 1.57 ns | clock tree frozen | missed | r1, `scripts/check_clock.tcl`; runs/r3.rst |
-| hold buffers under 8% of cell area | 209 buffers, 0.12% | 123 ECO hold buffers, 1,231 um2 | met | r1, `scripts/check_hold_area.tcl`; `scripts/check_eco.tcl` |
-| ECO: at most 4% of instances touched, moves of at most 10 um | | 2,833 of 205,055 (1.38%), largest move 9.62 um | met | `scripts/check_eco.tcl`, runs/eco_r1.rst |
-| global route without overflow | 0 after 49 rounds | | met (r1); r3 10 around the SRAMs | r1; runs/r3.rst |
-| routing (no marker, open or short), LVS | pass | two open trunk nets and a VDD-VSS short (stage faults, fixed) | missed (ECO) | r1; runs/eco_r1.rst |
-| antennas | 55 nets over the ratio | 29 nets | missed | same |
-| DRC | 10 npc.2 markers; density not checked | markers at the flipped cells and trunk gaps, 29 nwell.2a | missed | same |
-| power and static IR drop within 3% per rail | 188.6 mW at ss (SRAMs 52.9 mW, clock 52.6 mW); drop 0.58% (9.26 mV) | power passes, IR fails on the cut-off cells | met (base) | 86d87c8 on r1's database, `signoff --only bench,power,ir` |
+| throughput, at most 400 cycles a reply | 397 (`bench_cycles_per_reply`) | same RTL as r3 | met | r5 sign-off |
+| testbench, twelve runs from the specification | 16 of 16 items | 16 of 16 items | met | r5; ECO sign-off |
+| coverage, 90% of lines and of branches | passes (1 of 877 points left out, with its reason) | passes | met | same |
+| mutants, 85% of 30 and 70% of 20 | passes, two survivors explained below | not run | met | r5 |
+| gate-level runs on the synthesized and final netlists | 24 of 24 | not run | met | r5 |
+| equivalence, synthesized against final netlist | 6 of 6 | 6 of 6, and ECO against base | met | r5; ECO sign-off |
+| equivalence, RTL against final netlist | passes (591 of 45,565 points on random cycles) | passes | met | r5; ECO sign-off |
+| four-state run, no unknown control output after reset | passes on r1's netlist | not run | met (r1) | r1, `scripts/xprop.py` |
+| scan shift through every chain of the final netlist | passes on r1's netlist | not run | met (r1) | r1, `scripts/scan_shift.py` |
+| size, at most 525,000 logic cells (plan about 175,000) | 172,681 | passes | met | r5 |
+| starting utilization 46% | 46.8% | placement passes | met | r1, `scripts/check_placement.tcl`; r5 `placement` |
+| constraints (`sdc`, `constrained`, `exceptions`) | pass | pass | met | r5; ECO sign-off |
+| setup at ss, 12.195 ns, 0.37 ns, 5% OCV (extracted) | -0.911 ns, TNS -47.3 ns, 153 endpoints | -0.779 ns (report, not verdict) | missed | r5; runs/eco_r3.rst |
+| hold at every corner (extracted; ECO with 60 ps uncertainty) | func met (+0.322, +0.119, +0.048 ns); removal in shift -0.652 ns (ss), -0.342 (tt), -0.212 (ff) | func +0.272, +0.047, +0.009 ns; shift met at ss and tt (reports) | missed (base shift) | same |
+| maximum transition 1.5 ns (ECO 1.0 ns), extracted | 142 pins over at ss, worst 2.52 ns; 16 over capacitance at ss, 2 SRAM outputs at tt and ff | 1,168 pins over 1.0 ns at ss (report) | missed | same |
+| clock insertion at most 3.5 ns, skew at most 0.7 ns (extracted, ss) | 3.674 ns (mean 3.448), skew 0.636 ns | clock tree frozen, not measured | insertion missed, skew met | r5, `scripts/check_clock.tcl` |
+| clock slew at tt at most 150 ps | 51 pins over, 259 ps, ring node | not measured | missed | r5 |
+| hold buffers under 8% of cell area | 0.04% at the tree stage (80 buffers); r1 0.12% | 7 ECO hold buffers, 70.1 um2 | met | r5 cts; `scripts/check_eco.tcl` |
+| ECO: at most 4% of instances touched, moves of at most 10 um | | 316 of 209,102 (0.15%), largest move 9.62 um | met | `scripts/check_eco.tcl`, runs/eco_r3.rst |
+| global route without overflow | 0 | | met | r5 |
+| routing (no marker, open or short), LVS | pass | LVS passes; routing not judged | met (base) | r5; runs/eco_r3.rst |
+| antennas | pass | pass | met | same |
+| DRC | see runs/r5.rst | not judged | open | same |
+| power and static IR drop within 3% per rail | power passes; drop 0.56% (8.91 mV) | power passes | met | r5 |
 
-Run r1's mutant draw left two survivors. The ring request that is never reset is the one that the commit message of
+The mutant draw of sign-off leaves two survivors (runs r1 and r5). The ring request that is never reset is the one that the commit message of
 9039a08 explains (it differs only for a ring reset within one clk period of the request). The other inverts bit 4
 of the constant `i + 1` in one arm of the bit-length function that normalizes a lane's template sum
 (`rtl/toa_fit_solve.sv`, `shift_template`). In sign-off's mutated netlist that arm is selected by bit 44 of the sum
