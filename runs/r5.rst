@@ -254,3 +254,27 @@ skew limit, and the stage's own extraction (-0.901 ns) read sign-off's setup (-0
 path is now the residual unit's 104-bit adder: ``carry_in`` to ``accumulator[5]`` through the carry and the sign
 bit, which selects every accumulator bit in the divide steps. The ring node's clock leaves are new misses at tt:
 the tree builder sized them with the platform's met3 clock estimate, and they routed on met1 and met2.
+
+Run r6: the extracted layer RC at global route
+----------------------------------------------
+
+Run r6 takes the same RTL from scratch at commit 89a5a14 (2 threads, to global route only), with the layer RC that
+sign-off's extraction gives (``flow/wire_rc.tcl``) and two repair rounds at global route::
+
+    flow: cts clk insertion at ss over 14376 sinks: min 3.209 mean 3.626 max 3.838 ns, skew 0.629 ns
+    flow: cts setup at ss: WNS -0.155 ns, TNS -0.894 ns
+    flow: groute before repair setup at ss: WNS -1.762 ns, TNS -362.472 ns
+    flow: groute after repair round 1 setup at ss: WNS -1.686 ns, TNS -197.656 ns
+    flow: groute after repair round 2 setup at ss: WNS -1.221 ns, TNS -124.151 ns
+    flow: groute after repair round 2 hold WNS: ss 0.318 ns, ff 0.047 ns
+    flow: groute violators: 96 slew and capacitance pins
+    flow: groute took 2588 s
+
+The tree stage's estimate (3.838 ns) now lies above r5's extracted 3.674 ns instead of 2 ns below it. Global route
+reads worse than with the platform's RC, as the extraction does: r5 read -0.793 ns there and -0.911 ns extracted.
+The first repair round reached -0.881 ns in its own view and lost 0.8 ns to slew that legalization and rerouting
+left on the critical nets; the second round's ``repair_design`` mended those and ended at -1.221 ns. The diodes
+placed after repair raised the slew and capacitance violators from 2 to 96. The worst path is again the residual
+unit's adder (-1.221 ns, 105 endpoints): about 45 alternating ``nand2`` and ``nand3`` stages from ``carry_in``
+through the carry to the sign bit, a ``carry_in`` flop driving 0.17 pF (1.3 ns from its clock), and 0.9 ns of
+setup at the ``sedfxtp_1`` capture flops. The lanes follow at -0.46 to -0.61 ns.

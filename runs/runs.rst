@@ -368,3 +368,35 @@ placement or global-route parasitics. Area counts cells, taps and SRAMs. Figures
      - 0 after the incremental route
      - not run
      - 11 antenna nets left after five diode rounds
+   * - r5 detailed route with fill, sign-off's extraction and timing groups (10 threads), r5.rst
+     - detailed route, extracted
+     - -0.911
+     - -47.3
+     - met in func at every corner; removal in shift -0.652 (ss)
+     - 0
+     - 0 router violations, 0 antenna nets, LVS passes
+     - clock insertion 3.674 ns, skew 0.636 ns
+   * - r5 post-route stage (10 threads), r5.rst
+     - post-route, stopped
+     - -0.346 (own extraction, before the route)
+     - -11.6
+     - shift removal repaired, +0.319 (ss)
+     -
+     - 1,300 router violations for 60 iterations
+     -
+   * - r6 (RTL 3bcf84e, flow 89a5a14: extracted layer RC, two repair rounds; 2 threads), r5.rst
+     - global route
+     - -1.221
+     - -124.2 (before diodes)
+     - +0.318 (ss), +0.047 (ff)
+     - 0
+     - not run
+     - tree stage 3.838 ns insertion, 0.629 ns skew on the new clock estimate
+   * - ECO on r3's post-route database (flow 77fa95d, 3 threads), eco_r3.rst
+     - ECO layout, sign-off stopped for memory
+     - -0.779 (report)
+     -
+     - +0.272 (ss), +0.047 (tt), +0.009 (ff) with 60 ps
+     -
+     - 0 router violations, LVS passes
+     - 316 of 209,102 instances touched (0.15%)
