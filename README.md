@@ -35,7 +35,8 @@ comparison, the grid and IR drop (0.56%), and hold in the functional mode at eve
 skew within its 0.7 ns (r3: 5.76 and 1.57 ns), and 51 clock pins of the ring node exceed the 150 ps slew at tt.
 The shift mode's removal at the ring reset synchronizer is repaired by the post-route stage's new second session,
 but r5's post-route route did not converge (1,300 router violations for 60 iterations, cause not found), so the
-signed-off figures are those of the detailed route. Sign-off's DRC of r5 is given in runs/r5.rst.
+signed-off figures are those of the detailed route. DRC passes as well (density is not checked by sign-off), so
+sign-off's verdict on r5 is open on slack, clocks and electrical only, apart from its record of figures.
 
 The flow's estimates now price each layer as sign-off's extraction does (met1 and met2 at about 1.65 ohm/um, where
 the platform gives 0.89), which predicted r3's extracted clock within 1% at global route. With them run r6 (same
@@ -86,9 +87,9 @@ revision's from its trial on run r3 (flow 77fa95d, runs/eco_r3.rst). Neither rev
 | hold buffers under 8% of cell area | 0.04% at the tree stage (80 buffers); r1 0.12% | 7 ECO hold buffers, 70.1 um2 | met | r5 cts; `scripts/check_eco.tcl` |
 | ECO: at most 4% of instances touched, moves of at most 10 um | | 316 of 209,102 (0.15%), largest move 9.62 um | met | `scripts/check_eco.tcl`, runs/eco_r3.rst |
 | global route without overflow | 0 | | met | r5 |
-| routing (no marker, open or short), LVS | pass | LVS passes; routing not judged | met (base) | r5; runs/eco_r3.rst |
+| routing (no marker, open or short), LVS | pass | LVS passes; grid passes | met (base) | r5; runs/eco_r3.rst |
 | antennas | pass | pass | met | same |
-| DRC | see runs/r5.rst | not judged | open | same |
+| DRC | passes (density not checked) | not judged | met (base) | same |
 | power and static IR drop within 3% per rail | power passes; drop 0.56% (8.91 mV) | power passes | met | r5 |
 
 The mutant draw of sign-off leaves two survivors (runs r1 and r5). The ring request that is never reset is the one that the commit message of
