@@ -37,3 +37,44 @@ Yosys's early ABC pass as well gained 0.18 ns for 1.8 times the cells and 1.5 ti
 
 The flow uses ``ABC_AREA = 1`` with an empty ``ADDER_MAP_FILE`` and keeps the early ABC pass. Every unit then has
 about 1.9 times the cells of the stock mapping at 5% more area, which the cell count of the design has to carry.
+
+The residual unit's trial adder
+-------------------------------
+
+On run r6's global route the worst 105 endpoints ran from ``u_residual/carry_in`` through the 104-bit trial adder
+(``dividend + addend + carry_in``) and its sign bit into every accumulator bit, about 45 alternating ``nand2`` and
+``nand3`` stages. Synthesizing ``toa_residual`` alone with the flow's Yosys steps and counting gate levels from
+``carry_in`` after each step showed where the chain comes from. ``alumacc`` builds one ``$alu`` (no ``$macc``), and
+right after the Kogge-Stone map of its ``$lcu`` the path is 19 generic gates deep. Yosys's early ABC pass inside
+``synth`` (no library, no delay target, with ``dc2``) then leaves it 50 deep, and the final ABC (the area script)
+cannot recover the depth. Skipped for the whole design (``-noabc``), that pass costs 1.8 times the cells, as above.
+
+``flow/synth_hook.tcl`` now maps that adder to the Kogge-Stone tree before ``synth`` runs and keeps the 498 group
+generate wires of its levels (renamed ``trial_generate_N``), so neither ABC pass can fold the tree. Keeping the
+propagate wires as well added about 1,300 buffers for 0.2 ns more. The hook stops with an error if it does not find
+exactly the expected adder.
+
+.. list-table:: Whole-design synthesis of RTL 3bcf84e, zero wire load, ideal clock, ss
+   :header-rows: 1
+
+   * - figure
+     - without the hook (r6)
+     - with the hook
+   * - ``carry_in`` to the accumulator
+     - 7.877 ns, about 50 cells
+     - 4.778 ns, 27 cells
+   * - lanes: ``shift_signal``, divider quotient, ``low_product``
+     - 7.21, 8.67, 8.33 ns
+     - 7.21, 8.67, 8.33 ns
+   * - cells
+     - 177,664
+     - 178,486
+   * - logic area
+     - 1,163,336 um2
+     - 1,166,958 um2
+
+Taken through the tree stage at 2 threads, setup went from -0.155 ns (TNS -0.894 ns, r6) to -0.087 ns (TNS
+-0.263 ns), and the residual unit left the table of failing units. Its RTL comparison (``signoff --only rtl``)
+passed every comparison item, with 594 of 45,565 points on random cycles, none of them in the residual unit. The
+lanes' own wide adders (the step divider, the model multiplier) may carry the same early-pass ripple; the hook does
+not touch them yet. Global route, bench and gate-level runs were not run on this synthesis.
