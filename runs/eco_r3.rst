@@ -83,3 +83,22 @@ bars are the ones applied. Setup at ss stays r3's own miss. The transitions are 
 after the functional step, and ``repair_design`` reported none left, so the repair did not see them. The
 parasitics that it times with (the nets that it changes estimated from placement over the base's extraction) are
 the likely cause; this is not yet traced.
+
+A second run of sign-off on the same layout for the remaining items (``--only
+parasitics,slack,electrical,clocks,routing,grid,ir``, ``-j 3``) gave these verdicts::
+
+    FAIL  grid         7 of 8 items passed, 411 s
+        fail pending/*: nothing fails under the pending row toa_engine_eco:grid: remove the row
+    FAIL  parasitics   3 of 4 items passed, 2005 s
+        fail pending/*: nothing fails under the pending row toa_engine_eco:parasitics: remove the row
+    OPEN  slack        47 of 48 items passed, 2005 s
+        fail setup/func/ss_100C_1v60: -0.77884 ns (at least 0), u_residual/carry_in$_DFF_P_/Q to u_residual/accumulator[14]$_DFFE_PP_/D; 191 of 38606 endpoints miss, by 65.41 ns in all
+    OPEN  electrical   11 of 19 items passed, 2001 s
+        fail slew/func/ss_100C_1v60: 1026 pins over; worst u_residual/operand[6]$_DFFE_PP_/SCE 3.791 ns (at most 1)
+        fail capacitance/func/ss_100C_1v60: 4 pins over; worst g_lane[3].u_lane/u_solve/pass_g[8]$_DFFE_PP_/Q 588.7 fF (at most 350.7)
+        fail slew/func/tt_025C_1v80: 176 pins over
+        fail slew/func/ff_n40C_1v95: 65 pins over
+
+Hold with 60 ps of uncertainty is met at every corner in both modes, the shift-mode removal included, and the grid
+and the extraction pass. The worst transitions sit on scan-enable inputs of flops, which the flow leaves free, so
+the stage's ``repair_design`` should have seen them; why it did not is the next thing to trace.
