@@ -44,9 +44,9 @@ RTL, 2 threads, global route only) reads -1.22 ns at global route, and global-ro
 
 The ECO revision's stage ran on r3's post-route database ([runs/eco_r3.rst](runs/eco_r3.rst)). It touched 0.15%
 of the instances (316 of 209,102), moved no cell more than 9.62 um, added 7 hold buffers (70 um2), and kept the
-frozen items and the base's logic. With 60 ps of hold uncertainty, hold is met at every corner in sign-off's timing
-reports. Its sign-off was stopped for memory before its verdicts on slack, electrical, clocks and DRC; the reports
-show 1,168 pins over the ECO's 1.0 ns at ss that the stage's repair did not see. `make signoff` builds and judges
+frozen items and the base's logic. With 60 ps of hold uncertainty, sign-off finds hold met at every corner in both
+modes; it misses r3's own setup (-0.78 ns) and 1,026 pins over the ECO's 1.0 ns at ss, mostly scan-enable inputs
+that the stage's repair did not see. Its DRC and clock verdicts were not reached. `make signoff` builds and judges
 both revisions in one run and has not yet been run end to end. Every open item stands in
 [signoff/pending](signoff/pending) with its figure. Figures on the SRAM rest on its typical-only timing view and are
 estimates.
@@ -79,9 +79,9 @@ revision's from its trial on run r3 (flow 77fa95d, runs/eco_r3.rst). Neither rev
 | size, at most 525,000 logic cells (plan about 175,000) | 172,681 | passes | met | r5 |
 | starting utilization 46% | 46.8% | placement passes | met | r1, `scripts/check_placement.tcl`; r5 `placement` |
 | constraints (`sdc`, `constrained`, `exceptions`) | pass | pass | met | r5; ECO sign-off |
-| setup at ss, 12.195 ns, 0.37 ns, 5% OCV (extracted) | -0.911 ns, TNS -47.3 ns, 153 endpoints | -0.779 ns (report, not verdict) | missed | r5; runs/eco_r3.rst |
-| hold at every corner (extracted; ECO with 60 ps uncertainty) | func met (+0.322, +0.119, +0.048 ns); removal in shift -0.652 ns (ss), -0.342 (tt), -0.212 (ff) | func +0.272, +0.047, +0.009 ns; shift met at ss and tt (reports) | missed (base shift) | same |
-| maximum transition 1.5 ns (ECO 1.0 ns), extracted | 142 pins over at ss, worst 2.52 ns; 16 over capacitance at ss, 2 SRAM outputs at tt and ff | 1,168 pins over 1.0 ns at ss (report) | missed | same |
+| setup at ss, 12.195 ns, 0.37 ns, 5% OCV (extracted) | -0.911 ns, TNS -47.3 ns, 153 endpoints | -0.779 ns, 191 endpoints | missed | r5; runs/eco_r3.rst |
+| hold at every corner (extracted; ECO with 60 ps uncertainty) | func met (+0.322, +0.119, +0.048 ns); removal in shift -0.652 ns (ss), -0.342 (tt), -0.212 (ff) | met at every corner in both modes with 60 ps | missed (base shift), met (ECO) | same |
+| maximum transition 1.5 ns (ECO 1.0 ns), extracted | 142 pins over at ss, worst 2.52 ns; 16 over capacitance at ss, 2 SRAM outputs at tt and ff | 1,026 pins over 1.0 ns at ss (worst 3.79 ns, scan-enable inputs), 4 over capacitance | missed | same |
 | clock insertion at most 3.5 ns, skew at most 0.7 ns (extracted, ss) | 3.674 ns (mean 3.448), skew 0.636 ns | clock tree frozen, not measured | insertion missed, skew met | r5, `scripts/check_clock.tcl` |
 | clock slew at tt at most 150 ps | 51 pins over, 259 ps, ring node | not measured | missed | r5 |
 | hold buffers under 8% of cell area | 0.04% at the tree stage (80 buffers); r1 0.12% | 7 ECO hold buffers, 70.1 um2 | met | r5 cts; `scripts/check_eco.tcl` |
