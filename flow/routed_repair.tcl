@@ -575,6 +575,23 @@ proc route_changed_nets {name} {
 
     route_in_detail -output_drc $::stage_dir/${name}_drc.rpt -output_maze $::stage_dir/${name}_maze.log \
         -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+
+    # Route every net again from its guides if the changed nets did not converge
+    # On run r5 the route of the changed nets stopped at 1,300 shorts and spacing
+    # violations with wires that it had kept, while the first detailed route of
+    # the same guides had converged.
+    if {[router_violations $::stage_dir/${name}_drc.rpt] > 0} {
+        set freed 0
+        foreach net [[ord::get_db_block] getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr freed
+            }
+        }
+        puts "flow: the route of the changed nets left violations, routing all $freed nets again"
+        route_in_detail -output_drc $::stage_dir/${name}_drc.rpt -output_maze $::stage_dir/${name}_maze.log \
+            -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+    }
     repair_antenna_rounds $name 3
 }
 
