@@ -91,6 +91,12 @@ parasitics,slack,electrical,clocks,routing,grid,ir``, ``-j 3``) gave these verdi
         fail pending/*: nothing fails under the pending row toa_engine_eco:grid: remove the row
     FAIL  parasitics   3 of 4 items passed, 2005 s
         fail pending/*: nothing fails under the pending row toa_engine_eco:parasitics: remove the row
+    FAIL  ir           2 of 3 items passed, 2048 s
+        fail pending/*: nothing fails under the pending row toa_engine_eco:ir: remove the row
+    FAIL  routing      6 of 7 items passed, 2114 s
+        fail pending/*: nothing fails under the pending row toa_engine_eco:routing: remove the row
+    FAIL  clocks       16 of 17 items passed, 2572 s
+        fail pending/*: nothing fails under the pending row toa_engine_eco:clocks: remove the row
     OPEN  slack        47 of 48 items passed, 2005 s
         fail setup/func/ss_100C_1v60: -0.77884 ns (at least 0), u_residual/carry_in$_DFF_P_/Q to u_residual/accumulator[14]$_DFFE_PP_/D; 191 of 38606 endpoints miss, by 65.41 ns in all
     OPEN  electrical   11 of 19 items passed, 2001 s
@@ -99,6 +105,7 @@ parasitics,slack,electrical,clocks,routing,grid,ir``, ``-j 3``) gave these verdi
         fail slew/func/tt_025C_1v80: 176 pins over
         fail slew/func/ff_n40C_1v95: 65 pins over
 
-Hold with 60 ps of uncertainty is met at every corner in both modes, the shift-mode removal included, and the grid
-and the extraction pass. The worst transitions sit on scan-enable inputs of flops, which the flow leaves free, so
+Hold with 60 ps of uncertainty is met at every corner in both modes, the shift-mode removal included, and the grid,
+the extraction, routing, IR drop and the clock checks (port-register skew, clock slew) pass, so their rows are
+removed. DRC was not part of this run. The worst transitions sit on scan-enable inputs of flops, which the flow leaves free, so
 the stage's ``repair_design`` should have seen them; why it did not is the next thing to trace.
