@@ -35,19 +35,22 @@ comparison, the grid and IR drop (0.56%), and hold in the functional mode at eve
 skew within its 0.7 ns (r3: 5.76 and 1.57 ns), and 51 clock pins of the ring node exceed the 150 ps slew at tt.
 The shift mode's removal at the ring reset synchronizer is repaired by the post-route stage's new second session,
 but r5's post-route route did not converge (1,300 router violations for 60 iterations, cause not found), so the
-signed-off figures are those of the detailed route. DRC passes as well (density is not checked by sign-off), so
+sign-off figures are those of the detailed route. DRC passes as well (density is not checked by sign-off), so
 sign-off's verdict on r5 is open on slack, clocks and electrical only, apart from its record of figures.
 
 The flow's estimates now price each layer as sign-off's extraction does (met1 and met2 at about 1.65 ohm/um, where
 the platform gives 0.89), which predicted r3's extracted clock within 1% at global route. With them run r6 (same
 RTL, 2 threads, global route only) reads -1.22 ns at global route, and global-route repair now runs two rounds.
+Its worst path, the residual unit's adder, was a ripple carry that Yosys's early ABC pass had made of the prefix
+tree. Synthesis now keeps the tree (commit c05c527), which took that path from 7.88 to 4.78 ns at zero wire load
+and the tree stage from -0.155 to -0.087 ns; no layout has been routed with it yet.
 
 The ECO revision's stage ran on r3's post-route database ([runs/eco_r3.rst](runs/eco_r3.rst)). It touched 0.15%
 of the instances (316 of 209,102), moved no cell more than 9.62 um, added 7 hold buffers (70 um2), and kept the
 frozen items and the base's logic. With 60 ps of hold uncertainty, sign-off finds hold met at every corner in both
 modes; it misses r3's own setup (-0.78 ns) and 1,026 pins over the ECO's 1.0 ns at ss, mostly scan-enable inputs
-that the stage's repair did not see. Routing, grid, IR drop and the clock checks pass; its DRC runs separately. `make signoff` builds and judges
-both revisions in one run and has not yet been run end to end. Every open item stands in
+that the stage's repair did not see. Routing, grid, IR drop and the clock checks pass; its DRC runs separately.
+`make signoff` builds and judges both revisions in one run and has not yet been run end to end. Every open item stands in
 [signoff/pending](signoff/pending) with its figure. Figures on the SRAM rest on its typical-only timing view and are
 estimates.
 
