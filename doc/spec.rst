@@ -664,7 +664,8 @@ The structure does not meet this budget. Its latest sink is about 0.55 ns over i
 trunk and the first two arms, whose loads of 0.34 to 0.43 pF need about twice the drive of the strongest clock
 inverter of the library, and at the nodes in the middle of the core that drive up to 14 taps. The
 farthest sinks would need about 2 ns of trunk and arms even at the library's best of 0.38 ns/mm, so with a gate and a
-leaf the structure cannot come much below 3.1 ns from a corner pin.
+leaf the structure cannot come much below 3.1 ns from a corner pin. On sign-off's extraction of run r5, with the trunk
+and arms on met3 and met4, the tree measured 3.674 ns of insertion (mean 3.448 ns) and 0.636 ns of skew.
 
 Skew must stay within 0.7 ns. The trunk and the arms of each level are equal in length, apart from nodes moved off
 the SRAMs. What remains is the number of taps at each 64th node (1 to 14), the wire from a tap to its heads, the
