@@ -25,20 +25,3 @@ techmap -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v toa_residual*/
 setattr -set keep 1 toa_residual*/w:*.lcu.\$or\$*
 yosys rename -enumerate -pattern trial_generate_% toa_residual*/w:*.lcu.\$or\$*
 select -clear
-
-# Map the multipliers' final adders as prefix trees
-# Every partial product is split here into its carry-save array and its final
-# adder, and the final adder is mapped and kept like the residual adder,
-# because the early ABC pass ripples it too.
-select -set partial_product toa_mul*/t:\$mul
-select -assert-count 24 @partial_product
-wreduce @partial_product
-alumacc @partial_product
-select -assert-count 24 toa_mul*/t:\$macc*
-maccmap toa_mul*/t:\$macc*
-select -assert-count 24 toa_mul*/t:\$alu
-techmap -max_iter 1 -map +/techmap.v toa_mul*/t:\$alu
-techmap -map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v toa_mul*/t:\$lcu
-setattr -set keep 1 toa_mul*/w:*.lcu.\$or\$*
-yosys rename -enumerate -pattern product_generate_% toa_mul*/w:*.lcu.\$or\$*
-select -clear

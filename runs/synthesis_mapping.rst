@@ -76,24 +76,12 @@ exactly the expected adder.
 Taken through the tree stage at 2 threads, setup went from -0.155 ns (TNS -0.894 ns, r6) to -0.087 ns (TNS
 -0.263 ns), and the residual unit left the table of failing units. Its RTL comparison (``signoff --only rtl``)
 passed every comparison item, with 594 of 45,565 points on random cycles, none of them in the residual unit. The
-lanes' own wide adders carry the same early-pass ripple. Global route, bench and gate-level runs were not run on
+lanes' own wide adders carry the same early-pass ripple (the divider from 18 to 44 gate levels, the multiplier from
+23 to 36, each unit alone), and the hook does not touch them. Global route, bench and gate-level runs were not run on
 this synthesis.
 
-The lanes
-~~~~~~~~~
-
-Traced on the netlist with the residual hook, the lanes' three worst paths differ. The normalizing shift
-(``shift_signal``, 7.21 ns at zero wire load) runs through about 30 wide-reduction gates and no adder. The divider's
-quotient (8.67 ns) is a control fan-out from ``phase[5]`` (fanout 91, then 58); its 45-bit trial subtractions lie
-on shorter paths (5.98 ns). The multiplier products do pass an adder: after the carry-save array the final adder is
-a ripple of about 21 ``nand2`` stages, and the model multiplier's worst partial product (``u_mul0`` high product,
-9.27 ns) leads the lanes. Per unit, the early ABC pass takes the divider from 18 to 44 gate levels and the
-multiplier from 23 to 36.
-
-The hook now also splits each of the 24 partial products of ``toa_mul`` into its carry-save array and final
-adder (``maccmap``) and maps the final adder as the residual's. A block for the 24 divider subtractions was tried
-and left out: it cost 8,215 cells, and the divider's worst path does not pass its subtractors. A Brent-Kung map of
-both was slower than the ripple.
+A block for the multipliers' final adders (each of the 24 partial products of ``toa_mul`` split by ``maccmap`` into
+its carry-save array and final adder, the final adder mapped as the residual's) gave these figures at zero wire load:
 
 .. list-table:: Whole-design synthesis, zero wire load, ideal clock, ss (ns)
    :header-rows: 1
@@ -101,32 +89,21 @@ both was slower than the ripple.
    * - figure
      - residual hook only
      - with the multiplier block
-     - with divider and multiplier blocks
    * - ``u_mul0`` high product
      - 9.27
-     - 8.33
      - 8.33
    * - ``u_model_mul`` low product
      - 8.33
      - 7.34
-     - 7.34
-   * - divider ``remainder`` to ``quotient``
-     - 5.98
-     - 5.98
-     - 4.62
-   * - residual ``carry_in``, ``shift_signal``
-     - 4.78, 7.21
-     - 4.78, 7.21
-     - 4.78, 7.21
    * - cells
      - 178,486
      - 181,189
-     - 189,585
    * - logic area (um2)
      - 1,166,958
      - 1,188,082
-     - 1,219,541
 
-The RTL comparison (``signoff --only rtl``) passed on the synthesis with both blocks, with 598 of 45,565 points on
-random cycles and none in the multipliers; the multiplier block alone is a subset of those commands and was not
-compared on its own. These figures rest on zero wire load only: no placement was run with the multiplier block.
+It was taken out again: with it the placement check in CI read a starting utilization of 47.1%, outside the
+specification's 46% within one point (``scripts/check_placement.tcl``), and the outline stays. A block for the
+divider's 24 trial subtractions cost 8,215 cells for paths that are not the divider's worst, and was not kept
+either. The lanes' worst paths otherwise differ: the normalizing shift runs through wide reductions and no adder,
+and the divider's quotient is a control fan-out from ``phase[5]``.
