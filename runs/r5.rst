@@ -193,6 +193,18 @@ so the rule nets are not the cause. r3's post-route route and the ECO route on r
 same procedures) converged to no violation. The cause is not found. The detailed route and the stage now fail on
 any router violation left (a17c900), and a pin without an access point gets up to ten routes (04db6c3).
 
+When the route of the changed nets leaves violations, the stage now removes every wire and routes the whole block
+again from its guides (c913574), as the first detailed route did. A trial of that route alone on r5's
+``postroute_shift.odb`` (6 threads, beside other runs) converged in nine iterations and 64 minutes::
+
+    flow: the route of the changed nets left violations, routing all 195469 nets again
+    [INFO DRT-0199]   Number of violations = 121655.
+    [INFO DRT-0199]   Number of violations = 7255.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 121 net violations.
+
+Its antenna rounds were still running when this record was written.
+
 Sign-off on the detailed route
 ------------------------------
 
