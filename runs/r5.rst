@@ -203,7 +203,13 @@ again from its guides (c913574), as the first detailed route did. A trial of tha
     [INFO DRT-0199]   Number of violations = 0.
     [INFO ANT-0002] Found 121 net violations.
 
-Its antenna rounds were still running when this record was written.
+Two antenna rounds followed (121 nets, then 8, then none), each ending with no router violation::
+
+    [INFO ANT-0002] Found 0 net violations.
+    flow: no router violation in postroute_drc.rpt
+    flow: wrote /var/cache/toa/s6/p2/stages/postroute.odb
+
+This ``postroute.odb`` has not been extracted or signed off.
 
 Sign-off on the detailed route
 ------------------------------
