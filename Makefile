@@ -13,6 +13,9 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 SYNTH_RESULTS := $(ORFS_DIR)/results/sky130hd/toa_engine/base
 SYNTH_REPORTS := $(ORFS_DIR)/reports/sky130hd/toa_engine/base
 
+# Every OpenROAD stage runs on this many threads, so that a run repeats exactly
+FLOW_THREADS ?= 12
+export FLOW_THREADS
 export FLOW_STAGE_DIR := $(STAGE_DIR)
 export FLOW_SDC := $(abspath $(SDC))
 export FLOW_NETLIST := $(STAGE_DIR)/synth.v
@@ -122,7 +125,7 @@ layout: gds
 # The ECO runs in three sessions: shift-mode repair, functional repair, then the
 # route and the views. With ECO_SPEF_DIR set, both repairs read sign-off's
 # parasitics from that folder, so they join the hash.
-ECO_INPUTS = flow/eco.tcl flow/routed_repair.tcl flow/router_check.tcl flow/fill.tcl
+ECO_INPUTS = flow/eco.tcl flow/routed_repair.tcl flow/router_check.tcl flow/fill.tcl flow/route_step.sh
 ECO_SPEF = $(if $(ECO_SPEF_DIR),$(addprefix $(ECO_SPEF_DIR)/,ss_100C_1v60.spef tt_025C_1v80.spef ff_n40C_1v95.spef))
 
 .PHONY: eco-shift eco-repair eco eco-gds postroute
@@ -136,7 +139,7 @@ eco-repair: eco-shift
 
 eco: eco-repair
 	$(call run_stage,eco,eco_repair,$(ECO_INPUTS) scripts/check_eco.tcl, \
-	  ECO_STEP=route $(OPENROAD) flow/eco.tcl && \
+	  ECO_STEP=route flow/route_step.sh $(OPENROAD) flow/eco.tcl && \
 	  BASE_DB=$(STAGE_DIR)/final.odb ECO_DB=$(STAGE_DIR)/eco.odb $(OPENROAD) scripts/check_eco.tcl)
 
 eco-gds: eco
@@ -166,10 +169,10 @@ handoff: $(if $(filter eco,$(REVISION)),eco-gds,gds)
 
 # Post-route repair of the base at its own figures
 postroute: droute
-	$(call run_stage,postroute,droute,flow/postroute.tcl flow/routed_repair.tcl flow/router_check.tcl flow/fill.tcl \
+	$(call run_stage,postroute,droute,flow/postroute.tcl flow/routed_repair.tcl flow/router_check.tcl flow/fill.tcl flow/route_step.sh \
 	  constraints/toa_engine_shift.sdc, \
 	  POSTROUTE_STEP=repair $(OPENROAD) flow/postroute.tcl && POSTROUTE_STEP=shift $(OPENROAD) flow/postroute.tcl && \
-	  POSTROUTE_STEP=route $(OPENROAD) flow/postroute.tcl)
+	  POSTROUTE_STEP=route flow/route_step.sh $(OPENROAD) flow/postroute.tcl)
 
 # Own sign-off scripts
 # Each covers a target that the sign-off command does not measure. All of them
@@ -200,13 +203,19 @@ checks-eco:
 
 # Full sign-off of both revisions from the sources
 # The ECO extracts the base itself, so that it runs beside the base's sign-off
-# instead of after it. SIGNOFF_CORES pins each sign-off run's cores.
+# instead of after it. SIGNOFF_CORES pins each sign-off run's cores, and the ECO
+# stages take ECO_THREADS, so that the two sign-off runs and the ECO together use
+# no more cores than the machine has. Both runs renew their rows of
+# runs/signoff.csv (SIGNOFF_FLAGS).
 SIGNOFF_CORES ?= 6
+ECO_THREADS ?= 8
+SIGNOFF_FLAGS ?= --record
 signoff: layout
 	@status=0; start=$$(date +%s); \
 	echo "signoff: base sign-off started $$(date -u +%FT%TZ), log in $(BUILD_DIR)/signoff_base.log"; \
-	signoff run -j $(SIGNOFF_CORES) signoff/toa_engine.toml > $(BUILD_DIR)/signoff_base.log 2>&1 & base=$$!; \
-	{ $(MAKE) --no-print-directory eco-gds && signoff run -j $(SIGNOFF_CORES) signoff/toa_engine_eco.toml; } || status=1; \
+	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/toa_engine.toml > $(BUILD_DIR)/signoff_base.log 2>&1 & base=$$!; \
+	{ $(MAKE) --no-print-directory FLOW_THREADS=$(ECO_THREADS) eco-gds && \
+	  signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/toa_engine_eco.toml; } || status=1; \
 	wait $$base || status=1; \
 	tail -n 3 $(BUILD_DIR)/signoff_base.log; \
 	$(MAKE) --no-print-directory checks || status=1; \

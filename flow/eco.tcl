@@ -104,7 +104,7 @@ if {$step eq "func"} {
 # Route the changed nets and write the ECO views
 if {$step eq "route"} {
     read_corner_libraries ss
-    read_db $stage_dir/eco_repair.odb
+    read_db [route_step_input $stage_dir/eco_repair.odb $stage_dir/eco_route_retry.odb]
     route_changed_nets eco
     fill_and_rename
 

@@ -10,10 +10,18 @@ if {$step ni {repair shift route}} {
 }
 set corners {ss ff}
 
+# Hold margin
+# The stage times the nets it changes on placement estimates and the rest on
+# the kit's extraction. Run r8 repaired to 15 ps here and missed hold by 1.7 ps
+# at ff on sign-off's extraction (a scan input of lane 0 fed from the residual
+# unit), so the stage's hold figures can be up to 17 ps optimistic; 30 ps
+# covers that with 13 ps to spare.
+set hold_margin 0.030
+
 # Route the changed nets
 if {$step eq "route"} {
     read_corner_libraries ss
-    read_db $stage_dir/postroute_shift.odb
+    read_db [route_step_input $stage_dir/postroute_shift.odb $stage_dir/postroute_route_retry.odb]
     route_changed_nets postroute
     save_stage postroute
     exit
@@ -36,8 +44,8 @@ if {$step eq "shift"} {
     start_incremental_route
     est::set_parasitics_src placement
 
-    repair_timing -hold -hold_margin 0.015 -max_buffer_percent 1
-    set mended [mend_hold_endpoints $corners 0.015]
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
+    set mended [mend_hold_endpoints $corners $hold_margin]
     puts "flow: $mended delay cells added after hold repair"
 
     legalize_changed $placed $frozen
@@ -93,8 +101,8 @@ est::set_parasitics_src placement
 repeat_long_routes 1000 sky130_fd_sc_hd__buf_12 $stage_dir/postroute_slew_base.rpt
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.15 -skip_buffer_removal -repair_tns 20 -max_passes 200 -max_buffer_percent 1
-repair_timing -hold -hold_margin 0.015 -max_buffer_percent 2
-set mended [mend_hold_endpoints $corners 0.015]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+set mended [mend_hold_endpoints $corners $hold_margin]
 puts "flow: $mended delay cells added after hold repair"
 
 # Legalize, reroute globally and report

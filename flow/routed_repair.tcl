@@ -781,6 +781,14 @@ proc end_incremental_route {pins_before report} {
 # whose own net was not touched. The wire of that net is then removed and the
 # route repeated. Each attempt can name another pin: run r5's post-route stage
 # met one on each of its first three attempts, all on reset pins of lane 3.
+# A stopped route leaves its markers in the router, and every later route in the
+# same session starts from them and cannot clear them: run r5's post-route held
+# at 1,300 markers and run r7's ECO at 771 that way, while a new session on a
+# copy of r7's ECO input routed clean in six iterations. A step that sets
+# route_retry_db therefore writes the freed database there and exits with code
+# 75, and flow/route_step.sh starts the step again in a new session, which reads
+# that database. Detailed routing, which has no such step, repeats in its session.
+set route_retry_exit 75
 proc route_in_detail {args} {
     for {set attempt 1} {$attempt <= 10} {incr attempt} {
         utl::teeStringBegin
@@ -803,9 +811,34 @@ proc route_in_detail {args} {
                 odb::dbWire_destroy $wire
             }
         }
+        if {[info exists ::route_retry_db]} {
+            write_db $::route_retry_db
+            puts "flow: freed the nets of [expr {[llength $pins] / 2}] pins without access point, wrote $::route_retry_db, routing again in a new session"
+            exit $::route_retry_exit
+        }
         puts "flow: freed the nets of [expr {[llength $pins] / 2}] pins without access point, routing again"
     }
     error "flow: pins still have no access point after ten routes"
+}
+
+# Pick the input of a route step
+# The first attempt reads the step's own input, a later one the database that
+# the attempt before it wrote when the router stopped (flow/route_step.sh).
+proc route_step_input {input retry} {
+    set ::route_retry_db $retry
+    set attempt 1
+    if {[info exists ::env(FLOW_ROUTE_ATTEMPT)]} {
+        set attempt $::env(FLOW_ROUTE_ATTEMPT)
+    }
+    if {$attempt == 1} {
+        file delete $retry
+        return $input
+    }
+    if {![file readable $retry]} {
+        error "flow: route attempt $attempt has no database from the attempt before, $retry"
+    }
+    puts "flow: route attempt $attempt reads $retry"
+    return $retry
 }
 
 # Repair antennas on the rerouted nets
@@ -961,9 +994,6 @@ proc route_changed_nets {name} {
         -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
 
     # Route every net again from its guides if the changed nets did not converge
-    # Note that this does not help after a DRT-1231 retry in this session: the
-    # router keeps the stopped route's markers (r5's post-route 1,300 and r7's ECO
-    # 771 were such markers), and only a new session clears them.
     if {[router_violations $::stage_dir/${name}_drc.rpt] > 0} {
         set freed 0
         foreach net [[ord::get_db_block] getNets] {
