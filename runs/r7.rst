@@ -238,8 +238,22 @@ threads, 1,305 s with pin access)::
 
     iterations 0 to 6: 6283, 810, 657, 44, 5, 5, 0
 
-So a retry after DRT-1231 has to run in a new session (write the database, start the step again on it). That
-change has not been made or run; the ECO and post-route stages still retry in the same session.
+So a retry after DRT-1231 has to run in a new session (write the database, start the step again on it). Commit
+54545dc does that: ``route_in_detail`` writes ``eco_route_retry.odb`` and exits with code 75, and
+``flow/route_step.sh`` starts the route step again on it. The ECO's route step of 54545dc, run on a copy of r7's
+``eco_repair.odb`` (4 threads, beside the release run, 71 minutes), stopped on the same pin in the second iteration
+of its first attempt, started again, and routed to no violation. Its antenna rounds placed diodes on 12 nets, and
+in the second round lifted ``net514``, the net that the base's sign-off failed, two layers; the antenna check then
+found no net over its ratio::
+
+    flow: freed the nets of 1 pins without access point, wrote .../eco_route_retry.odb, routing again in a new session
+    route_step: attempt 1 stopped on pins without access point, starting attempt 2
+    attempt 2, iterations 0 to 6: 6283, 810, 657, 44, 5, 5, 0
+    flow: lifted 6 guides of net514 from met1 to met3
+    [INFO ANT-0002] Found 0 net violations.
+    flow: no router violation in eco_drc.rpt
+
+That database was not signed off; the release run's ECO replaces it.
 
 Own checks
 ----------
