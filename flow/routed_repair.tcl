@@ -948,8 +948,14 @@ proc repair_antenna_rounds {name rounds} {
                 puts "flow: lifted $moved guides of $net_name from $layer_name to [$upper getName]"
                 incr lifted $moved
             }
+            # Remove the wire unless the diode round already did
+            # Run rel1 crashed in dbWire::destroy on a net that the same round's
+            # repair_antennas had left without a wire.
             if {$lifted > 0} {
-                odb::dbWire_destroy [$net getWire]
+                set wire [$net getWire]
+                if {$wire ne "NULL"} {
+                    odb::dbWire_destroy $wire
+                }
                 incr rerouted
             }
         }
