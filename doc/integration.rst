@@ -20,8 +20,8 @@ revision's routed database and its GDS, and runs one OpenROAD session for the la
 parasitics and one for each corner and mode's timing model. It then reads the views back and checks them (see
 Checks on the views). Views for a release should be built with ``HANDOFF_SPEF_DIR`` set to the ``parasitics``
 folder of the sign-off run on the same database, so that they carry the extraction on which the block was signed
-off. On run r1's database and two threads the target took 10 minutes with sign-off's parasitics and 16 minutes with
-its own extraction, in at most 2.3 GB.
+off. On run r8's database (commit a2301cc) and two threads the target took 8 minutes with sign-off's parasitics and
+11 minutes with its own extraction, in at most 2.3 GB.
 
 .. list-table::
    :header-rows: 1
@@ -97,7 +97,7 @@ and ff. These paths are internal to the block and do not appear in the models.
 Without ``HANDOFF_SPEF_DIR`` the stage extracts the routed database itself with the kit's rules of each corner.
 This serves early views, but it does not equal sign-off's extraction:
 
-.. list-table:: Worst slack of run r1's func mode at ss, by source of parasitics
+.. list-table:: Worst slack of run r8's func mode at ss, by source of parasitics
    :header-rows: 1
    :widths: 40 30 30
 
@@ -105,23 +105,24 @@ This serves early views, but it does not equal sign-off's extraction:
      - setup WNS (ns)
      - hold WNS (ns)
    * - sign-off's extraction
-     - -5.418
-     - -0.373
+     - -0.107
+     - +0.267
    * - extraction by the hand-off stage
-     - -5.284
-     - -0.336
+     - -0.047
+     - +0.302
 
-Read with ``toa_engine.v`` and sign-off's ss parasitics in a fresh session, ``toa_engine_func.sdc`` of run r1 gives
-sign-off's worst slack at ss (-5.418 ns setup, -0.373 ns hold). ``toa_engine_shift.sdc`` gives +8.856 ns and
--0.864 ns, where sign-off reports a hold slack of -0.815 ns, because the reset input that ends the worst shift path
-has no driving cell in the hand-off constraints.
+Read with ``toa_engine.v`` and sign-off's ss parasitics in a fresh session, ``toa_engine_func.sdc`` of run r8 gives
+the first row's figures at ss (-0.107 ns setup, +0.267 ns hold), and ``toa_engine_shift.sdc`` gives +9.139 ns and
++0.267 ns. Sign-off of run r8 reports -0.188 ns and +0.285 ns in ``func`` mode and +9.139 ns and +0.285 ns in
+``shift`` mode. Both worst paths start at an input (``res_ready`` for setup, ``desc_valid`` for hold), and the
+hand-off constraints carry no driving cell there, so their slacks differ from sign-off's by the delay of that cell.
 
 Placement
 ---------
 
 The abstract is a ``CLASS BLOCK`` macro of 3,210 x 2,140 um. It obstructs the wells, li1 and met1 to met5 from the
-origin to (3,210, 2,136.89) um, because met1 to met4 are routed throughout the block and met5 carries its supply
-straps. The chip can route nothing over the block. Place the block in R0 with its west edge toward the pulse
+origin to (3,210, 2,135.87) um in run r8, because met1 to met4 are routed throughout the block and met5 carries its
+supply straps. The chip can route nothing over the block. Place the block in R0 with its west edge toward the pulse
 detector and the chip's clock root, so that ``clk`` at the southwest corner lies next to the root and the result
 link faces the host interface.
 
@@ -136,7 +137,8 @@ Pins
 
 Signal pins sit on three edges, four routing tracks apart, with bit 0 of every bus at the lowest coordinate. Pins on
 the west and east edges are met3 rectangles of 0.8 x 0.3 um, and those on the south edge are met2 rectangles of
-0.14 x 0.485 um. The north edge has no signal pin. Positions are from run r1's database, read by the hand-off stage.
+0.14 x 0.485 um. The north edge has no signal pin. Positions are from run r8's database, read by the hand-off stage,
+and equal those of run r1.
 
 .. list-table::
    :header-rows: 1
@@ -308,13 +310,13 @@ up to the strap ends must fit in the chip's own budget less the block's share.
 
    * - figure
      - specification
-     - run r1
+     - run r7
    * - power at ss (SRAMs, clock)
      -
-     - 188.6 mW (52.9 mW, 52.6 mW)
+     - 179.9 mW (52.9 mW, 41.0 mW)
    * - static drop per rail at ss, fed at both strap ends
      - at most 3% (48 mV)
-     - 0.58% (9.26 mV)
+     - 0.55% (8.83 mV)
 
 Clocks
 ------
@@ -326,36 +328,51 @@ synchronized inside the block, so the chip needs no timing relation between them
 The port budgets count from the mean clock arrival at the block's registers, not from the ``clk`` pin. In
 ``toa_engine_func.sdc`` each input and output delay therefore names a reference register, the one whose clock
 arrival lies nearest the mean. Balance the detector's and the host interface's clocks against that mean arrival. The
-specification sets the targets below. Run r1's tree misses them, so its figures serve only until the next routed
-run replaces them. Arrivals are taken with an ideal edge at the clock pin, as the models see it.
+specification sets the targets below. Run r8's tree keeps its port registers within the window but misses the
+insertion by 0.26 ns and the skew by 0.08 ns. Arrivals and model arcs are taken with an ideal edge at the clock pin,
+as the models see it. Insertion and skew come from the clock check of ``make checks``, which drives the clock pin
+with the SDC's ``buf_4`` and counts every register and SRAM clock pin. The port registers' offsets come from
+sign-off's clock check.
 
-.. list-table:: Clock insertion of ``clk``
+.. list-table:: Clock insertion of run r8, sign-off's extraction
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 34 18 16 16 16
 
    * - figure
      - specification
-     - run r1, sign-off's extraction
-   * - mean register arrival at ss
-     - at most 3.5 ns
-     - 4.343 ns (2.463 ns at tt, 1.658 ns at ff)
-   * - earliest and latest arrival in the ss model
+     - ss
+     - tt
+     - ff
+   * - mean register arrival of ``clk`` (ns)
      -
-     - 3.94 and 5.79 ns
-   * - skew at ss, SRAM clock pins included
-     - at most 0.7 ns
-     - 1.91 ns
-   * - port registers from the mean at ss
-     - at most 0.5 ns
-     - 1.106 ns (0.637 ns at tt, 0.410 ns at ff)
-   * - mean register arrival of ``ring_clk`` at ss
+     - 2.920
+     - 1.702
+     - 1.161
+   * - earliest and latest arrival of ``clk`` in the model (ns)
      -
-     - 0.956 ns
+     - 2.56 and 3.35
+     - 1.49 and 1.96
+     - 1.00 and 1.33
+   * - insertion and skew of ``clk``, SRAM clock pins included (ns)
+     - at most 3.5 and 0.7 at ss
+     - 3.764 and 0.779
+     -
+     -
+   * - port registers of ``clk`` from the mean (ns)
+     - at most 0.5
+     - 0.291
+     - 0.173
+     - 0.131
+   * - mean register arrival of ``ring_clk`` (ns)
+     -
+     - 1.024
+     - 0.590
+     - 0.397
 
 The models give the earliest and latest arrival as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on
-``clk`` and ``ring_clk``. At the ports, run r1's models read as follows.
+``clk`` and ``ring_clk``. At the ports, run r8's models read as follows.
 
-.. list-table:: Port arcs of run r1's func models, from the ``clk`` pin
+.. list-table:: Port arcs of run r8's func models, from the ``clk`` pin
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -364,27 +381,27 @@ The models give the earliest and latest arrival as ``min_clock_tree_path`` and `
      - tt (ns)
      - ff (ns)
    * - setup at ``desc_data[0]``
-     - -2.04
-     - -1.30
-     - -0.91
+     - -1.87
+     - -1.15
+     - -0.81
    * - hold at ``desc_data[0]``
-     - 2.37
-     - 1.42
-     - 0.98
+     - 2.19
+     - 1.33
+     - 0.95
    * - clock to ``res_data[5]`` without load, latest
-     - 7.68
-     - 4.17
-     - 2.74
+     - 6.46
+     - 3.54
+     - 2.34
    * - clock to ``res_data[5]`` without load, earliest
-     - 7.19
-     - 3.94
-     - 2.57
+     - 5.99
+     - 3.38
+     - 2.23
 
 A negative setup value means that the data may arrive after the clock edge at the ``clk`` pin, because the
 capturing register sees that edge one insertion delay later. For the same reason the data must stay stable for the
 hold value after that edge, which the chip meets by balancing the detector's clock against the block's mean arrival
-rather than against the ``clk`` pin. Sign-off's own report of run r1, with the SDC's ``buf_4`` driving the clock
-pin, gives a mean arrival of 4.587 ns at ss.
+rather than against the ``clk`` pin. Sign-off's own report of run r8, with the SDC's ``buf_4`` driving the clock
+pin, gives a mean arrival of 3.150 ns at ss.
 
 Port budgets
 ------------
@@ -392,7 +409,7 @@ Port budgets
 Every input and output of ``clk`` and ``ring_clk`` has a budget in the functional constraints, with a minimum
 delay of 0 ns. In ``shift`` mode every port has 18 ns of the 40 ns shift period. The input budget leaves the block
 12.195 - 4.9 - 0.37 ns, about 6.9 ns less OCV, from a detector input to its first register (specification, Timing
-budget). The registers are those that each port reaches, read from run r1's database.
+budget). The registers are those that each port reaches, read from run r8's database.
 
 .. list-table::
    :header-rows: 1
@@ -417,7 +434,7 @@ budget). The registers are those that each port reaches, read from run r1's data
    * - ``res_ready``
      - ``clk``
      - input 6.1
-     - 67 in ``u_result``
+     - 79 in ``u_result``
    * - ``res_valid``, ``res_data``
      - ``clk``
      - output 6.1
@@ -425,7 +442,7 @@ budget). The registers are those that each port reaches, read from run r1's data
    * - ``ring_in_valid``, ``ring_in_data``
      - ``ring_clk``
      - input 45
-     - 93 and 76 in ``u_ring_node``
+     - 84 and 74 in ``u_ring_node``
    * - ``ring_out_valid``, ``ring_out_data``
      - ``ring_clk``
      - output 45
@@ -524,7 +541,7 @@ The timing views, netlist, parasitics and GDS differ.
      - at most 4%; 0.15% in the trial on run r3 (316 of 209,102: 121 repeaters, 127 resized, 60 moved, 7 hold
        buffers, 61 antenna diodes), largest move 9.62 um
    * - hold-buffer area
-     - 2,092 um2, 209 buffers, 0.12% of cell area (run r1)
+     - 1,161 um2, 116 buffers, 0.06% of cell area (run r8)
      - 70.1 um2, 7 buffers in the trial on run r3
    * - views
      - ``build/handoff/base/``
