@@ -203,21 +203,28 @@ checks-eco:
 
 # Full sign-off of both revisions from the sources
 # The ECO extracts the base itself, so that it runs beside the base's sign-off
-# instead of after it. SIGNOFF_CORES pins each sign-off run's cores, and the ECO
-# stages take ECO_THREADS, so that the two sign-off runs and the ECO together use
-# no more cores than the machine has. Both runs renew their rows of
-# runs/signoff.csv (SIGNOFF_FLAGS).
+# instead of after it. The ECO's sign-off waits for the base's to end: on run
+# rel1 the two side by side ran out of the machine's 48 GB and the ECO's was
+# killed. SIGNOFF_CORES pins the base's sign-off cores beside the ECO stages'
+# ECO_THREADS, and ECO_SIGNOFF_CORES the ECO's, which runs alone. Both runs renew
+# their rows of runs/signoff.csv (SIGNOFF_FLAGS).
 SIGNOFF_CORES ?= 6
 ECO_THREADS ?= 8
+ECO_SIGNOFF_CORES ?= 12
 SIGNOFF_FLAGS ?= --record
 signoff: layout
 	@status=0; start=$$(date +%s); \
 	echo "signoff: base sign-off started $$(date -u +%FT%TZ), log in $(BUILD_DIR)/signoff_base.log"; \
 	signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/toa_engine.toml > $(BUILD_DIR)/signoff_base.log 2>&1 & base=$$!; \
-	{ $(MAKE) --no-print-directory FLOW_THREADS=$(ECO_THREADS) eco-gds && \
-	  signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/toa_engine_eco.toml; } || status=1; \
+	$(MAKE) --no-print-directory FLOW_THREADS=$(ECO_THREADS) eco-gds; eco=$$?; \
 	wait $$base || status=1; \
 	tail -n 3 $(BUILD_DIR)/signoff_base.log; \
+	if [ $$eco -eq 0 ]; then \
+	  echo "signoff: ECO sign-off started $$(date -u +%FT%TZ)"; \
+	  signoff run -j $(ECO_SIGNOFF_CORES) $(SIGNOFF_FLAGS) signoff/toa_engine_eco.toml || status=1; \
+	else \
+	  status=1; \
+	fi; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory checks-eco || status=1; \
 	echo "signoff: ended $$(date -u +%FT%TZ), $$(( $$(date +%s) - start )) s after the layout"; \

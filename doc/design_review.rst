@@ -207,7 +207,8 @@ In the last column, ``+test=`` names a testbench run, a module name an assertion
        trim) gives 3.75 ns on placement parasitics, with the trunk's last stage and the first arm (0.34 and 0.43 pF)
        the slowest. Two ``clkinv_16`` in parallel on those nets would save about 0.3 ns, and are not made, because a
        net with several drivers must be listed in the netlist checks. Routed with the trunk and arms on met3 and
-       met4, run r5 measured 3.674 ns on sign-off's extraction. The insertion target stays open.
+       met4, run r5 measured 3.674 ns on sign-off's extraction. With the pairs made (the netlist checks list the
+       multi-driven nets), run rel1 measured 3.527 ns. The insertion target stays open.
      - ``runs/clock_plan.rst``; ``scripts/check_clock.tcl``.
    * - R22
      - Clock plan, H-tree over the SRAM rows. The arms of 775, 508, 388, 254 and 194 um from the core's centre put 14
@@ -226,5 +227,5 @@ In the last column, ``+test=`` names a testbench run, a module name an assertion
      - serious
      - The SRAM leaf is a clock delay buffer. Each head drives one leaf, the heads are spread evenly over taps of at
        most four, and nothing is trimmed or padded. The second version gives 0.60 ns of skew on placement parasitics
-       (0.99 ns for the first), and 0.636 ns on sign-off's extraction of run r5.
+       (0.99 ns for the first), and 0.636 ns on sign-off's extraction of run r5 and 0.641 ns on run rel1.
      - ``runs/clock_plan.rst``; ``scripts/check_clock.tcl``.

@@ -685,7 +685,8 @@ leaf the structure cannot come much below 3.1 ns from a corner pin. On sign-off'
 and arms on met3 and met4 and single drivers, the tree measured 3.674 ns of insertion (mean 3.448 ns) and 0.636 ns of
 skew, and 3.879 ns and 0.843 ns on run r7. With the pairs, the inverting taps and the split nodes, run r8 reads
 3.510 ns and 0.551 ns at the tree stage and 3.678 ns and 0.732 ns at global route, where r7 read 4.082 ns and
-0.840 ns.
+0.840 ns. Run rel1, with the same tree on a new placement, measured 3.527 ns (mean 3.326 ns) and 0.641 ns on
+sign-off's extraction, so the skew is met and the insertion is 27 ps over its target.
 
 Skew must stay within 0.7 ns. The trunk and the arms of each level are equal in length, apart from nodes moved off
 the SRAMs. What remains is the number of taps at each 64th node (1 to 14), the wire from a tap to its heads, the

@@ -448,6 +448,38 @@ placement or global-route parasitics. Area counts cells, taps and SRAMs. Figures
      - 0
      - not run
      - tree stage 3.471 ns, 0.556 ns skew
+   * - rel1 (ff8555e, resumed at 6cb2e71 after a crash in detailed routing; 12 threads), rel1.rst
+     - global route after two repair rounds
+     - -0.679
+     - -16.4
+     - +0.420 (ss), +0.039 (ff)
+     - 0
+     - not run
+     - tree stage 3.471 ns, 0.556 ns skew (r9's figures exactly)
+   * - same, post-route stage, own extraction
+     - detailed route, extracted
+     - -0.035 before, +0.093 after repair
+     -
+     - +0.376 (ss), +0.031 (ff)
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 34 cells added, 6 resized
+   * - same, sign-off on final.odb (-j 6), rel1.rst
+     - final, extracted
+     - -0.013
+     - -0.013
+     - met in both modes at every corner (+5.7 ps)
+     - 0
+     - routing and LVS pass; 1 npc.2 marker
+     - clock insertion 3.527 ns, skew 0.641 ns; 45 pins of one net at 1.628 ns
+   * - same, ECO (8 threads), rel1.rst
+     - ECO layout
+     - -0.005 (own extraction)
+     -
+     - +0.370 (ss), +0.105 (tt), +0.017 (ff) with 60 ps
+     -
+     - 0 router violations, 0 antenna nets
+     - 182 of 210,001 instances touched (0.09%), 9 hold buffers (90.1 um2)
    * - ECO on r3's post-route database (flow 77fa95d, 3 threads), eco_r3.rst
      - ECO layout, sign-off stopped for memory
      - -0.779 (report)

@@ -1,0 +1,174 @@
+Run rel1: the release run, resumed after a crash in detailed routing
+=====================================================================
+
+Run rel1 builds commit ff8555e from scratch in a clean clone (``/var/cache/toa/rel1``) with ``make signoff``, with
+every OpenROAD stage on 12 threads (``FLOW_THREADS``), the ECO stages on 8 and each sign-off run on 6 cores. It
+was meant as the release run of both revisions. Its detailed route crashed in the second antenna round, so the run
+was resumed in the same clone at commit 6cb2e71, which changes only that round (``flow/routed_repair.tcl``); the
+stages up to global route were kept by their hashes. The run is therefore not one uninterrupted ``make signoff``,
+and release 1.0 is not declared on it. Every figure is at ss unless a corner is named.
+
+Stages
+------
+
+.. list-table:: Stage times of run rel1 (12 threads)
+   :header-rows: 1
+
+   * - stage
+     - time (s)
+     - r7, 8 threads (s)
+   * - synthesis
+     - 191
+     - 232
+   * - floorplan, pins, taps, grid, scan replacement
+     - 40
+     -
+   * - global placement
+     - 414
+     - 455
+   * - repair
+     - 600
+     - 772
+   * - detailed placement
+     - 66
+     - 72
+   * - clock tree
+     - 306
+     - 333
+   * - global route with two repair rounds
+     - 1,538
+     - 1,733
+   * - detailed route with three antenna rounds (resumed)
+     - 3,818
+     - 5,692
+   * - post-route repair, shift repair and route
+     - 1,117
+     - 2,943
+   * - fill and GDS
+     - 81
+     - 81
+
+The stages up to global route gave exactly run r9's figures at 8 threads: the tree stage read 3.471 ns insertion
+and 0.556 ns skew with setup at -0.174 ns, and global route ended at -0.679 ns (TNS -16.4 ns) after two repair
+rounds and the antenna diodes, with no overflow. That is past the 0.3 ns at which a detailed route should start,
+but the release run takes the flow as it stands. The worst paths at global route were the lanes' own (the model
+multiplier's low product in lane 1, the solve unit's normalizing shift in lanes 0, 2 and 3) and u_result's staging
+register at -0.182 ns; the result registers held at the east edge took ``res_ready`` off the list.
+
+The first detailed route cleared every router violation and its first antenna round, and then crashed in the
+second round (signal 11 in ``dbWire::destroy``) on ``g_lane[0].u_lane/u_model_mul/_0029_``. That net failed again
+after its first diode, so the round both placed a diode on it, which removed its wire, and lifted its guides, which
+removed the wire a second time. Commit 6cb2e71 removes the wire only if one is left. The resumed route took the
+antenna violations from 181 to 21, 4 and 0 in its three rounds, lifting 11 nets two layers::
+
+    flow: lifted 1 guides of g_lane\[0\].u_lane/u_model_mul/_0029_ from met1 to met3
+    [INFO ANT-0002] Found 0 net violations.
+    flow: no router violation in droute_drc.rpt
+    flow: droute done in 3818 s
+
+The post-route stage read -0.035 ns at ss on its own extraction of the detailed route, far better than global
+route's -0.679 ns, and repaired it to +0.093 ns with 34 new and 6 resized cells, every transition and capacitance
+miss included. Its route stopped once on DRT-1231 and converged in the new session that ``flow/route_step.sh``
+started::
+
+    repair: before ss setup WNS  -0.035 ns, hold WNS   0.288 ns
+    repair: after  ss setup WNS   0.093 ns, hold WNS   0.376 ns
+    repair: after  ff setup WNS   4.007 ns, hold WNS   0.031 ns
+    route_step: attempt 1 stopped on pins without access point, starting attempt 2
+    flow: no router violation in postroute_drc.rpt
+
+Sign-off of the base
+--------------------
+
+``make signoff`` ran ``signoff run -j 6 --record signoff/toa_engine.toml`` on ``final.odb`` from 22:36 UTC, beside
+the ECO. It ended SIGNOFF FAIL after 77 minutes: 25 checks passed, among them LVS,
+routing, antennas, the RTL comparison, equivalence, the gate-level runs, hold in both modes at every corner (worst
++5.7 ps), power (180.5 mW) and IR drop (0.58%, 9.31 mV), and DRC and electrical failed. Setup misses by 13 ps at ss on one endpoint, a lane's weighted sum, and 45 pins of one net
+are over the 1.5 ns transition limit at ss in both modes::
+
+    FAIL  electrical   17 of 19 items passed, 1477 s
+            fail slew/func/ss_100C_1v60: 45 pins over; worst ANTENNA_5052/DIODE 1.628 ns (at most 1.5), ANTENNA_8746/DIODE 1.628 ns (at most 1.5)
+    OPEN  slack        47 of 48 items passed, 1481 s
+            fail setup/func/ss_100C_1v60: -0.013325 ns (at least 0), g_lane[3].u_lane/point_weight[2]$_SDFF_PN1_/Q to g_lane[3].u_lane/sum_g[34]$_SDFFCE_PP0P_/D; 1 of 38677 endpoints miss
+
+The 45 pins are the load and the 44 antenna diodes of ``net15606``, which the ``buf_16`` ``wire15616`` drives to
+one input in ``u_interp``. The post-route stage found no pin over the limit with its 10% margin on its own
+extraction, so that extraction is optimistic for this net by more than 0.26 ns, and the electrical row had been
+taken out of the open items before the run on r8's evidence. The slack row was open, so setup reads OPEN.
+
+The DRC marker is one npc.2 spacing at (1258.64, 1369.32), on the left edge of the ``and2_0`` ``g_lane[2].u_lane/_07609_``,
+which abuts the ``o21ai_0`` ``_07717_`` in its row, with decap cells in the rows above and below. The finish stage
+replaces decap cells beside an ``and2_0`` with fill cells, which cleared such markers on earlier runs, but this
+pair is two logic cells, which detailed placement put side by side. It is not fixed::
+
+    FAIL  drc          3 of 4 items passed, 4596 s
+            fail rule/npc.2: 1 of 'npc.2 : min. npc spacing, should be manually merged if less than : 0.27um' at (1258.64, 1369.32) in toa_engine
+
+.. list-table:: Base revision, sign-off figures
+   :header-rows: 1
+
+   * - figure
+     - rel1
+     - r7
+   * - setup at ss (func)
+     - -0.013 ns, 1 endpoint
+     - -0.111 ns, 17 endpoints
+   * - hold, recovery and removal, both modes, every corner
+     - met
+     - met
+   * - pins over 1.5 ns / over capacitance
+     - 45 (one net) / 0
+     - 0 / 1
+   * - antenna nets over
+     - 0
+     - 1
+   * - clock insertion / skew at ss, sign-off's extraction
+     - 3.527 / 0.641 ns
+     - 3.879 / 0.843 ns
+   * - power at ss
+     - 180.5 mW
+     - 179.9 mW
+   * - DRC, LVS, routing
+     - 1 npc.2 marker, pass, pass
+     - pass, pass, pass
+
+``scripts/check_clock.tcl`` on sign-off's ss parasitics::
+
+    check_clock: all           14376   2.886   3.326   3.527
+    check_clock: insertion 3.527 ns (limit 3.5), skew 0.641 ns (limit 0.7)
+    check_clock: FAIL insertion 3.527 ns over 3.5 ns
+
+ECO revision
+------------
+
+The ECO stages read rel1's ``final.odb`` and extracted it with the kit's rules. With 60 ps of hold uncertainty the
+shift session found -2 ps at ff and repaired it with 8 cells. The functional session found 755 pins over the 1.0 ns
+bar and -0.005 ns of setup at ss on its own extraction; the route-following pass repeated 38 of 81 long nets with
+53 buffers, ``repair_design`` took the rest, and 4 pins were left over the bar. The route stopped once on DRT-1231,
+converged in a new session, and three antenna rounds took 10 nets to 0::
+
+    repair: before_func slew violators 755, capacitance violators 0
+    flow: 81 nets over their transition limit: 38 repeated with 53 buffers along their routes, 0 frozen, 0 unread, the rest left to repair_design
+    repair: after_func ss setup WNS  -0.005 ns, hold WNS   0.370 ns
+    repair: after_func slew violators 4, capacitance violators 0
+    route_step: attempt 1 stopped on pins without access point, starting attempt 2
+    flow: no router violation in eco_drc.rpt
+
+``scripts/check_eco.tcl`` then compared ``eco.odb`` with ``final.odb``::
+
+    check_eco: hold buffers           9     90.1
+    check_eco: antenna diodes        23     57.6
+    check_eco: other added          103   1798.0
+    check_eco: resized               47
+    check_eco: moved                 19  (longest 7.78 um, gain8113)
+    check_eco: touched 182 of 210001 instances, 0.09% (limit 4.0%)
+    check_eco: PASS
+
+The ECO's sign-off started beside the base's and was killed by the kernel's out-of-memory handler after 18 minutes
+(16.8 GB resident), while the base's DRC and two short OpenROAD sessions that read ``final.odb`` for this record
+ran at the same time. Its checks up to then passed: design, bench, size, structure, coverage, equivalence with the
+base, antennas, the frozen table, placement, mutants and the gate-level runs. It was run again by itself
+(``signoff run -j 10 --record signoff/toa_engine_eco.toml``) after ``make signoff`` ended. ``make signoff`` now
+starts the ECO's sign-off only after the base's has ended.
+
+The rerun had not ended when this record was written.

@@ -12,48 +12,37 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports, fields and regi
 
 ## Status
 
-The design is **not signed off**, and release 1.0 has not been declared. Run r1 took the full-size design from a
-clean checkout through synthesis, scan, a designed clock tree, global and detailed routing, fill and the GDS, and
-ran the whole sign-off in both modes ([runs/routing.rst](runs/routing.rst)). The layout routes without a router
-violation and LVS passes, but setup misses by 5.4 ns at ss, hold by up to 0.43 ns, 681 pins break the transition
-limit, and the clock tree misses its insertion and skew targets.
+The design is **not signed off**, and release 1.0 has not been declared. Run rel1 ([runs/rel1.rst](runs/rel1.rst))
+built both revisions with `make signoff` from a clean clone of commit ff8555e (12 flow threads, the ECO stages on 8,
+each sign-off run on 6 cores). Its detailed route crashed in an antenna round, so the run was resumed in the same
+clone at commit 6cb2e71, which changes only that round, and it is not the single uninterrupted run that a release
+needs. From the sources to the base's GDS the stages took 2 hours 16 minutes, and the base's sign-off and the ECO
+ran beside each other after it.
+
+On the base revision sign-off passes LVS, routing, antennas, the RTL comparison, equivalence, the gate-level runs,
+power, IR drop, the clock checks, and hold, recovery and removal in both modes at every corner. Its verdict is FAIL
+on two items that were not listed as open: one npc.2 marker between an `and2_0` and the `o21ai_0` beside it in
+lane 2, and 45 pins over the 1.5 ns transition limit at 1.628 ns, all on one net that a `buf_16` drives to one load
+and 44 antenna diodes. Setup misses at ss by 13 ps on one of 38,677 endpoints (r7 -0.111 ns, r5 -0.911 ns, r1
+-5.418 ns). On sign-off's extraction the clock's insertion is 3.527 ns, 27 ps over the 3.5 ns target, and its skew
+of 0.641 ns is within 0.7 ns (r7 3.879 and 0.843 ns). A tree with four inverters at the trunk's last stage (commit
+67ab1c0, on the branch `clock-trunk-four`) read 85 ps less at the first global route and has not been routed in
+detail.
+
+The ECO revision was built by the same run from rel1's `final.odb`: it touched 182 of 210,001 instances (0.09%),
+moved no cell more than 7.78 um, and added 9 hold buffers (90.1 um2); its sign-off was still running when this was
+written, and the table gives what is known of it.
 
 Since r1 the flow and RTL have changed at each cause. Synthesis keeps register names, so that the synthesized
 netlist passes the RTL comparison. The residual unit and the lanes register their selects, clock-gate enables and
-solve start a cycle early. The clock tree clones each clock gate per group of registers under a trunk and an H-tree
-([runs/clock_plan.rst](runs/clock_plan.rst)). Every SRAM input is buffered at its pin, global routing repairs on its
-own parasitics and places antenna diodes, and a post-route stage repairs the routed database.
-
-Run r7 ([runs/r7.rst](runs/r7.rst)) is the best layout so far and the first run of `make signoff` from a clean
-clone (commit c2185ef, with the post-route stage of 9641a68, 8 threads). The flow took 3 hours 26 minutes to the
-GDS, and the base's sign-off 76 minutes more. Sign-off passes DRC, LVS, routing, the RTL comparison, equivalence,
-the gate-level runs, power (179.9 mW), IR drop and hold, recovery and removal in both modes at every corner, and no
-pin breaks the transition limit. It misses setup at ss by 0.111 ns on 17 endpoints (TNS -1.35 ns; r5 -0.911 ns,
-r1 -5.418 ns), all on the `res_ready` input, whose pin lies 2.6 mm from where placement put the result unit. One
-net breaks an antenna rule, one SRAM read output is over its capacitance limit by 2.4 fF, and the record still holds
-r1's figures. The clock's insertion is 3.879 ns with 0.843 ns of skew on sign-off's extraction, against 3.5 and
-0.7 ns (r5 3.674 and 0.636 ns with the same tree).
-
-The synthesis of the residual unit's adder as a kept prefix tree took that unit off the list of failing paths, and
-two repair rounds on global-route parasitics with the layer RC of sign-off's extraction end r7's global route at
--0.376 ns (r5 -0.793 ns). The post-route stage converged and repaired the shift mode's removal and every
-transition miss; long nets that detour around the SRAMs are now repeated along their routed wires, which
-`repair_design` could not see on its Steiner trees.
-
-A paired clock tree (commit a2301cc) on run r8 measures 3.746 ns and 0.773 ns on the post-route stage's extraction
-of its detailed route, against r7's 3.879 and 0.843 ns, so the clock still misses both targets; its latest sinks sit
-behind a tap 300 um from its gates. r8 has not been signed off.
-
-The ECO revision's stage ran in r7's `make signoff` on r7's `final.odb`: hold with 60 ps of uncertainty was already
-met, and its repair took the pins over the ECO's 1.0 ns transition bar from 695 to 1 on its own figures, but its
-route reported 771 router violations to the end, so the ECO's sign-off did not run. They were markers kept from a
-route stopped by DRT-1231 and retried in the same session; a fresh session routed the same database clean. Its trial on r3's
-post-route database ([runs/eco_r3.rst](runs/eco_r3.rst)) touched 0.15% of the instances (316 of 209,102), moved no
-cell more than 9.62 um, added 7 hold buffers (70 um2), kept the frozen items and the base's logic, and passed hold
-at every corner in both modes with 60 ps; it missed r3's own setup (-0.78 ns) and 1,026 pins over 1.0 ns.
-`make checks` on r7 passed the scan shift, and its four-state run failed because Icarus cannot compile the residual
-unit since 9985e76; the check now simulates a Verilog model that Yosys writes from the RTL, and passes. Every open item stands in [signoff/pending](signoff/pending) with its figure. Figures on the
-SRAM rest on its typical-only timing view and are estimates.
+solve start a cycle early. The clock tree clones each clock gate per group of registers under a paired trunk and
+an H-tree ([runs/clock_plan.rst](runs/clock_plan.rst)). Every SRAM input is buffered at its pin, the 64 result
+registers are held at their pins during placement, global routing repairs on its own parasitics and places antenna
+diodes, a net that a diode does not repair is lifted two layers, and a post-route stage repairs the routed database.
+A route that the router stops (DRT-1231) starts again in a new session; rel1's post-route and ECO routes both did so
+and converged. `make checks` and `make checks-eco` run the project's own scripts; on rel1 the clock check fails on the insertion above. Every open item
+stands in [signoff/pending](signoff/pending) with its figure. Figures on the SRAM rest on its typical-only timing
+view and are estimates.
 
 **RTL freeze** is declared at commit b35b479, with coverage at 100% of lines and 99.8% of branches in CI
 (`make ci`). From there on an RTL change needs a reason from a report, a review or a failing test, written in its
@@ -63,39 +52,38 @@ the same for the fit lane's shared multiplier operand selects, and 3bcf84e regis
 the solve start and the model multiplier's selects from their next-state terms (assertions, an induction proof and a
 cycle-exact comparison show them equal to the old signals).
 
-![Final layout of run r7: the SRAM rows along the south and north edges, signal and clock wires between them](runs/r7_routed.png)
+![Final layout of run rel1: the SRAM rows along the south and north edges, signal and clock wires between them](runs/rel1_routed.png)
 
-The table gives each target of the specification with the base revision's figures from run r7's `make signoff`
-(commit c2185ef with the post-route stage of 9641a68, `signoff run -j 6` on `final.odb`, runs/r7.rst) and the ECO
-revision's from its trial on run r3 (flow 77fa95d, runs/eco_r3.rst), because r7's ECO route did not converge. Neither
-revision is signed off.
+The table gives each target of the specification with both revisions' figures from run rel1 (commit ff8555e, resumed
+at 6cb2e71; `signoff run -j 6 --record` on `final.odb`, and on `eco.odb` a first run killed for memory and a rerun
+with `-j 10`; runs/rel1.rst). Neither revision is signed off.
 
-| target (specification) | base (r7) | ECO (trial on r3) | status | run |
+| target (specification) | base (rel1) | ECO (rel1) | status | run |
 |---|---|---|---|---|
-| throughput, at most 400 cycles a reply | 397 (`bench_cycles_per_reply`) | same RTL as r3 | met | r7 sign-off |
-| testbench, twelve runs from the specification | 16 of 16 items | 16 of 16 items | met | r7; ECO sign-off |
+| throughput, at most 400 cycles a reply | 397 (`bench_cycles_per_reply`) | same RTL | met | rel1 sign-off |
+| testbench, twelve runs from the specification | 16 of 16 items | 16 of 16 items | met | rel1 sign-offs |
 | coverage, 90% of lines and of branches | passes (1 of 877 points left out, with its reason) | passes | met | same |
-| mutants, 85% of 30 and 70% of 20 | passes, two survivors explained below | not run | met | r7 |
-| gate-level runs on the synthesized and final netlists | 24 of 24 | not run | met | r7 |
-| equivalence, synthesized against final netlist | 6 of 6 | 6 of 6, and ECO against base | met | r7; ECO sign-off |
-| equivalence, RTL against final netlist | passes (598 of 45,565 points on random cycles) | passes | met | r7; ECO sign-off |
-| four-state run, no unknown control output after reset | passes on the RTL through a Yosys `read_slang` conversion (13,900 samples, 0 failures) | same RTL | met | `scripts/xprop.py` on main's RTL (r7 failed to compile it) |
-| scan shift through every chain of the final netlist | passes (nine chains) | not run | met | r7, `scripts/scan_shift.py` |
-| size, at most 525,000 logic cells (plan about 175,000) | 173,517 | passes | met | r7 |
-| starting utilization 46% | 46.8% | placement passes | met | r7, `scripts/check_placement.tcl` and `placement` |
-| constraints (`sdc`, `constrained`, `exceptions`) | pass | pass | met | r7; ECO sign-off |
-| setup at ss, 12.195 ns, 0.37 ns, 5% OCV (extracted) | -0.111 ns, TNS -1.35 ns, 17 endpoints, all from `res_ready` | -0.779 ns, 191 endpoints | missed | r7; runs/eco_r3.rst |
-| hold at every corner (extracted; ECO with 60 ps uncertainty) | met in both modes at every corner, shift removal included | met at every corner in both modes with 60 ps | met | same |
-| maximum transition 1.5 ns (ECO 1.0 ns), extracted | 0 pins over; 1 SRAM read output over its capacitance limit (29.99 fF against 27.56 fF) | 1,026 pins over 1.0 ns at ss (worst 3.79 ns), 4 over capacitance | missed (capacitance) | same |
-| clock insertion at most 3.5 ns, skew at most 0.7 ns (extracted, ss) | 3.879 ns (mean 3.433), skew 0.843 ns | r3's tree, frozen (5.75 ns on r3) | missed | r7, `scripts/check_clock.tcl` |
-| clock slew at tt at most 150 ps, port-register skew | pass | both pass | met | r7; runs/eco_r3.rst |
-| hold buffers under 8% of cell area | 0.05% at the tree stage (90 buffers) | 7 ECO hold buffers, 70.1 um2 | met | r7 cts; `scripts/check_eco.tcl` |
-| ECO: at most 4% of instances touched, moves of at most 10 um | | 316 of 209,102 (0.15%), largest move 9.62 um | met | `scripts/check_eco.tcl`, runs/eco_r3.rst |
-| global route without overflow | 0 | | met | r7 |
-| routing (no marker, open or short), LVS | pass | pass | met | r7; runs/eco_r3.rst |
-| antennas | 1 net over (met1 side-area ratio 434.7 against 400) | pass | missed (base) | same |
-| DRC | passes (density not checked) | passes (density not checked) | met | same |
-| power and static IR drop within 3% per rail | power passes (179.9 mW); drop 0.55% (8.83 mV) | power and IR pass | met | r7; runs/eco_r3.rst |
+| mutants, 85% of 30 and 70% of 20 | passes, two survivors explained below | passes | met | same |
+| gate-level runs on the synthesized and final netlists | 24 of 24 | 24 of 24 | met | same |
+| equivalence, synthesized against final netlist | 6 of 6 | 6 of 6, and ECO against base | met | same |
+| equivalence, RTL against final netlist | passes (597 of 45,565 points on random cycles) | sign-off rerun not ended | met | same |
+| four-state run, no unknown control output after reset | passes on the RTL through a Yosys `read_slang` conversion (13,900 samples, 0 failures) | same RTL | met | `scripts/xprop.py` on main's RTL |
+| scan shift through every chain of the final netlist | nine chains traced, not inverting; shift simulation not ended | not run | open | rel1, `scripts/scan_shift.py` |
+| size, at most 525,000 logic cells (plan about 175,000) | 173,517 | 173,517 | met | rel1 |
+| starting utilization 46% | 46.8% | placement passes | met | rel1, `placement` |
+| constraints (`sdc`, `constrained`, `exceptions`) | pass | sign-off rerun not ended | met | rel1 sign-offs |
+| setup at ss, 12.195 ns, 0.37 ns, 5% OCV (extracted) | -0.013 ns, 1 of 38,677 endpoints | sign-off rerun not ended | missed | same |
+| hold at every corner (extracted; ECO with 60 ps uncertainty) | met in both modes at every corner (worst +5.7 ps), shift removal included | sign-off rerun not ended | met | same |
+| maximum transition 1.5 ns (ECO 1.0 ns) and capacitance, extracted | 45 pins of one net at 1.628 ns at ss; capacitance met | sign-off rerun not ended | missed | same |
+| clock insertion at most 3.5 ns, skew at most 0.7 ns (extracted, ss) | 3.527 ns (mean 3.326), skew 0.641 ns | same tree, frozen | missed (insertion) | rel1, `scripts/check_clock.tcl` |
+| clock slew at tt at most 150 ps, port-register skew | pass | sign-off rerun not ended | met | rel1 sign-offs |
+| hold buffers under 8% of cell area | 0.05% at the tree stage (101 buffers, 1,011 um2) | 9 ECO hold buffers, 90.1 um2 | met | rel1 cts; `scripts/check_eco.tcl` |
+| ECO: at most 4% of instances touched, moves of at most 10 um | | 182 of 210,001 (0.09%), largest move 7.78 um | met | `scripts/check_eco.tcl` in rel1 |
+| global route without overflow | 0 | | met | rel1 |
+| routing (no marker, open or short), LVS | pass | sign-off rerun not ended | met | rel1 sign-offs |
+| antennas | pass | pass | met | same |
+| DRC | 1 npc.2 marker (lane 2, `and2_0` beside `o21ai_0`); density not checked | sign-off rerun not ended | missed | same |
+| power and static IR drop within 3% per rail | power passes (180.5 mW); drop 0.58% (9.31 mV) | sign-off rerun not ended | met | same |
 
 The mutant draw of sign-off leaves two survivors (runs r1, r5 and r7). The ring request that is never reset is the one that the commit message of
 9039a08 explains (it differs only for a ring reset within one clk period of the request). The other inverts bit 4
@@ -121,8 +109,8 @@ It runs `signoff` on the sources, the bench, the mutants and coverage, the refer
 global placement and scan stitching, `signoff --early` on that database and the placement check. The flow stages run
 one by one with `make synth`, `make place`, `make cts`, `make groute`, `make droute`, `make finish` and `make gds`,
 with the trials `make cts-trial` and `make groute-trial`; `make checks` runs the project's own sign-off scripts and
-`make signoff` builds the base layout, runs the ECO beside the base's sign-off, then the ECO's sign-off and both
-revisions' own checks (`make checks`, `make checks-eco`). `make eco` runs the hold and
+`make signoff` builds the base layout, runs the ECO beside the base's sign-off, then the ECO's sign-off once the
+base's has ended, and both revisions' own checks (`make checks`, `make checks-eco`). `make eco` runs the hold and
 transition ECO on the routed base (flow/eco.tcl, sign-off configuration `signoff/toa_engine_eco.toml`), and
 `make handoff` (or `make handoff REVISION=eco`) writes the views that chip integration needs into `build/handoff/`,
 as [doc/integration.rst](doc/integration.rst) describes (see
