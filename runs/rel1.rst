@@ -164,11 +164,24 @@ converged in a new session, and three antenna rounds took 10 nets to 0::
     check_eco: touched 182 of 210001 instances, 0.09% (limit 4.0%)
     check_eco: PASS
 
-The ECO's sign-off started beside the base's and was killed by the kernel's out-of-memory handler after 18 minutes
-(16.8 GB resident), while the base's DRC and two short OpenROAD sessions that read ``final.odb`` for this record
-ran at the same time. Its checks up to then passed: design, bench, size, structure, coverage, equivalence with the
+The ECO's sign-off started beside the base's at 23:31 UTC and was killed by the kernel's out-of-memory handler at
+23:49 (16.8 GB resident), while the base's sign-off was ending and a short OpenROAD session read ``final.odb`` for
+this record. Its Magic and KLayout DRC runs were left behind and were ended by hand. Its checks up to then passed: design, bench, size, structure, coverage, equivalence with the
 base, antennas, the frozen table, placement, mutants and the gate-level runs. It was run again by itself
 (``signoff run -j 10 --record signoff/toa_engine_eco.toml``) after ``make signoff`` ended. ``make signoff`` now
 starts the ECO's sign-off only after the base's has ended.
 
 The rerun had not ended when this record was written.
+
+Own checks
+----------
+
+``make signoff`` ended at 23:59 UTC, 5,027 s after the layout, with exit status 2. ``make checks`` on the base
+passed the four-state run (13,900 samples, 0 failures), the scan shift (nine chains, 3,608 cycles), the hold-buffer
+share (131 buffers, 1,311 um2, 0.07% of the cell area) and the placement check (starting utilization 46.8%), and
+failed the clock check on the insertion (3.527 ns). ``make checks-eco`` passed ``scripts/check_eco.tcl`` and failed
+the clock check, because the killed sign-off had left no ECO parasitics to read::
+
+    checks: FAIL: check_clock
+    check_clock: FAIL cannot read .../signoff/toa_engine_eco/parasitics/ss_100C_1v60.spef
+    checks-eco: FAIL: check_clock

@@ -40,7 +40,8 @@ an H-tree ([runs/clock_plan.rst](runs/clock_plan.rst)). Every SRAM input is buff
 registers are held at their pins during placement, global routing repairs on its own parasitics and places antenna
 diodes, a net that a diode does not repair is lifted two layers, and a post-route stage repairs the routed database.
 A route that the router stops (DRT-1231) starts again in a new session; rel1's post-route and ECO routes both did so
-and converged. `make checks` and `make checks-eco` run the project's own scripts; on rel1 the clock check fails on the insertion above. Every open item
+and converged. `make checks` and `make checks-eco` run the project's own scripts; on rel1 every base check passed but the clock
+check, which fails on the insertion above. Every open item
 stands in [signoff/pending](signoff/pending) with its figure. Figures on the SRAM rest on its typical-only timing
 view and are estimates.
 
@@ -68,7 +69,7 @@ with `-j 10`; runs/rel1.rst). Neither revision is signed off.
 | equivalence, synthesized against final netlist | 6 of 6 | 6 of 6, and ECO against base | met | same |
 | equivalence, RTL against final netlist | passes (597 of 45,565 points on random cycles) | sign-off rerun not ended | met | same |
 | four-state run, no unknown control output after reset | passes on the RTL through a Yosys `read_slang` conversion (13,900 samples, 0 failures) | same RTL | met | `scripts/xprop.py` on main's RTL |
-| scan shift through every chain of the final netlist | nine chains traced, not inverting; shift simulation not ended | not run | open | rel1, `scripts/scan_shift.py` |
+| scan shift through every chain of the final netlist | passes (nine chains, 3,608 shift cycles) | not run | met | rel1, `scripts/scan_shift.py` |
 | size, at most 525,000 logic cells (plan about 175,000) | 173,517 | 173,517 | met | rel1 |
 | starting utilization 46% | 46.8% | placement passes | met | rel1, `placement` |
 | constraints (`sdc`, `constrained`, `exceptions`) | pass | sign-off rerun not ended | met | rel1 sign-offs |
@@ -77,7 +78,7 @@ with `-j 10`; runs/rel1.rst). Neither revision is signed off.
 | maximum transition 1.5 ns (ECO 1.0 ns) and capacitance, extracted | 45 pins of one net at 1.628 ns at ss; capacitance met | sign-off rerun not ended | missed | same |
 | clock insertion at most 3.5 ns, skew at most 0.7 ns (extracted, ss) | 3.527 ns (mean 3.326), skew 0.641 ns | same tree, frozen | missed (insertion) | rel1, `scripts/check_clock.tcl` |
 | clock slew at tt at most 150 ps, port-register skew | pass | sign-off rerun not ended | met | rel1 sign-offs |
-| hold buffers under 8% of cell area | 0.05% at the tree stage (101 buffers, 1,011 um2) | 9 ECO hold buffers, 90.1 um2 | met | rel1 cts; `scripts/check_eco.tcl` |
+| hold buffers under 8% of cell area | 0.07% in `final.odb` (131 buffers, 1,311 um2) | 9 ECO hold buffers, 90.1 um2 | met | rel1, `scripts/check_hold_area.tcl` and `scripts/check_eco.tcl` |
 | ECO: at most 4% of instances touched, moves of at most 10 um | | 182 of 210,001 (0.09%), largest move 7.78 um | met | `scripts/check_eco.tcl` in rel1 |
 | global route without overflow | 0 | | met | rel1 |
 | routing (no marker, open or short), LVS | pass | sign-off rerun not ended | met | rel1 sign-offs |
