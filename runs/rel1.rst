@@ -171,12 +171,43 @@ base, antennas, the frozen table, placement, mutants and the gate-level runs. It
 (``signoff run -j 10 --record signoff/toa_engine_eco.toml``) after ``make signoff`` ended. ``make signoff`` now
 starts the ECO's sign-off only after the base's has ended.
 
-The rerun had not ended when this record was written.
+The rerun confirms in its effective constraints that the ECO's bars are the ones applied
+(``set_clock_uncertainty -hold 0.060000 clk``, ``set_max_transition 1.000000``). It passes the RTL comparison,
+equivalence with the base, the frozen table, LVS, routing, antennas, the constraint checks, power and IR drop, and
+hold with 60 ps at every corner in both modes. It misses setup and the 1.0 ns bar::
+
+    OPEN  electrical   11 of 19 items passed, 1707 s
+            fail slew/func/ss_100C_1v60: 64 pins over; worst u_residual/_11859_/B 2.72 ns (at most 1), ANTENNA_7825/DIODE 2.72 ns (at most 1)
+            fail capacitance/func/ss_100C_1v60: 1 pins over; worst g_lane[0].u_lane/product_y[5]$_DFF_P_/Q 124.7 fF (at most 102.5)
+    OPEN  slack        47 of 48 items passed, 1710 s
+            fail setup/func/ss_100C_1v60: -0.51743 ns (at least 0), g_lane[0].u_lane/product_y[5]$_DFF_P_/Q to g_lane[0].u_lane/sum_g[43]$_SDFFCE_PP0P_/D; 14 of 38677 endpoints miss
+
+All 14 setup misses start at one register, whose ``sdfxtp_1`` output now drives 124.7 fF at 1.82 ns of slew into
+the ``buf_4`` ``gain10050``; the base meets that path. The functional session read -0.005 ns after its repair, on
+placement estimates of the nets it changed, so the routed form of this net is not what it planned. The transition
+misses sit, as on the base, on nets that carry antenna diodes, where the stage's own extraction reads low. Neither
+cause has been traced further. The clock tree is frozen, and ``scripts/check_clock.tcl`` on the ECO's parasitics
+reads 3.540 ns and 0.644 ns::
+
+    check_clock: insertion 3.540 ns (limit 3.5), skew 0.644 ns (limit 0.7)
+
+The rerun took 62 minutes on 10 cores and ended SIGNOFF FAIL: 26 checks passed, the frozen goals among them
+(sign-off counts 188 cells touched, ``scripts/check_eco.tcl`` 182 instances), DRC failed on the base's npc.2
+marker, which the ECO keeps, and setup and electrical are open::
+
+    FAIL  drc          3 of 4 items passed, 3733 s
+            fail rule/npc.2: 1 of 'npc.2 : min. npc spacing, should be manually merged if less than : 0.27um' at (1258.64, 1369.32) in toa_engine
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF FAIL toa_engine_eco (not signed off): 26 passed; failed: drc; open: slack, electrical; not applicable: lock, rebuilt, levels, faults, record
+
+Both runs wrote their figures to ``runs/signoff.csv`` with ``--record``.
 
 Own checks
 ----------
 
-``make signoff`` ended at 23:59 UTC, 5,027 s after the layout, with exit status 2. ``make checks`` on the base
+``make signoff`` ended at 23:59 UTC, 5,027 s after the layout, with exit status 2. The ECO's sign-off, run again
+alone, ended at 00:55 UTC. After it, ``scripts/check_clock.tcl`` on ``eco.odb`` with the ECO's parasitics failed
+on the insertion as on the base (3.540 ns). ``make checks`` on the base
 passed the four-state run (13,900 samples, 0 failures), the scan shift (nine chains, 3,608 cycles), the hold-buffer
 share (131 buffers, 1,311 um2, 0.07% of the cell area) and the placement check (starting utilization 46.8%), and
 failed the clock check on the insertion (3.527 ns). ``make checks-eco`` passed ``scripts/check_eco.tcl`` and failed

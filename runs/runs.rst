@@ -480,6 +480,14 @@ placement or global-route parasitics. Area counts cells, taps and SRAMs. Figures
      -
      - 0 router violations, 0 antenna nets
      - 182 of 210,001 instances touched (0.09%), 9 hold buffers (90.1 um2)
+   * - same, ECO sign-off on eco.odb (-j 10, run alone), rel1.rst
+     - ECO layout, extracted
+     - -0.517
+     - -4.273
+     - met at every corner in both modes with 60 ps
+     -
+     - routing and LVS pass; 1 npc.2 marker
+     - 64 pins over 1.0 ns at ss; 188 cells touched (sign-off's count)
    * - ECO on r3's post-route database (flow 77fa95d, 3 threads), eco_r3.rst
      - ECO layout, sign-off stopped for memory
      - -0.779 (report)

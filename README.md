@@ -31,9 +31,9 @@ detail.
 
 The ECO revision was built by the same run from rel1's `final.odb`: it touched 182 of 210,001 instances (0.09%),
 moved no cell more than 7.78 um, and added 9 hold buffers (90.1 um2); its sign-off, run again after the first was killed
-for memory, misses setup at ss by 0.517 ns from one net in lane 0 whose load the ECO's route raised, and leaves 64
-pins over its 1.0 ns transition bar at ss. Its checks that were still running when this was written are marked so
-in the table.
+for memory, ended SIGNOFF FAIL on the base's npc.2 marker, with setup at ss missed by 0.517 ns from one net in lane
+0 whose load the ECO's route raised, and 64 pins over its 1.0 ns transition bar at ss. Hold with 60 ps of
+uncertainty is met at every corner in both modes, and the frozen goals pass.
 
 Since r1 the flow and RTL have changed at each cause. Synthesis keeps register names, so that the synthesized
 netlist passes the RTL comparison. The residual unit and the lanes register their selects, clock-gate enables and
@@ -74,19 +74,19 @@ with `-j 10`; runs/rel1.rst). Neither revision is signed off.
 | scan shift through every chain of the final netlist | passes (nine chains, 3,608 shift cycles) | not run | met | rel1, `scripts/scan_shift.py` |
 | size, at most 525,000 logic cells (plan about 175,000) | 173,517 | 173,517 | met | rel1 |
 | starting utilization 46% | 46.8% | placement passes | met | rel1, `placement` |
-| constraints (`sdc`, `constrained`, `exceptions`) | pass | sign-off rerun not ended | met | rel1 sign-offs |
+| constraints (`sdc`, `constrained`, `exceptions`) | pass | pass | met | rel1 sign-offs |
 | setup at ss, 12.195 ns, 0.37 ns, 5% OCV (extracted) | -0.013 ns, 1 of 38,677 endpoints | -0.517 ns, 14 endpoints, all from one loaded net in lane 0 | missed | same |
 | hold at every corner (extracted; ECO with 60 ps uncertainty) | met in both modes at every corner (worst +5.7 ps), shift removal included | met at every corner in both modes with 60 ps | met | same |
 | maximum transition 1.5 ns (ECO 1.0 ns) and capacitance, extracted | 45 pins of one net at 1.628 ns at ss; capacitance met | 64 pins over 1.0 ns at ss (worst 2.72 ns), 7 at tt, 4 at ff; 1 pin over capacitance | missed | same |
-| clock insertion at most 3.5 ns, skew at most 0.7 ns (extracted, ss) | 3.527 ns (mean 3.326), skew 0.641 ns | same tree, frozen | missed (insertion) | rel1, `scripts/check_clock.tcl` |
-| clock slew at tt at most 150 ps, port-register skew | pass | sign-off rerun not ended | met | rel1 sign-offs |
+| clock insertion at most 3.5 ns, skew at most 0.7 ns (extracted, ss) | 3.527 ns (mean 3.326), skew 0.641 ns | 3.540 ns, skew 0.644 ns (tree frozen) | missed (insertion) | rel1, `scripts/check_clock.tcl` |
+| clock slew at tt at most 150 ps, port-register skew | pass | pass | met | rel1 sign-offs |
 | hold buffers under 8% of cell area | 0.07% in `final.odb` (131 buffers, 1,311 um2) | 9 ECO hold buffers, 90.1 um2 | met | rel1, `scripts/check_hold_area.tcl` and `scripts/check_eco.tcl` |
 | ECO: at most 4% of instances touched, moves of at most 10 um | | 182 of 210,001 (0.09%), largest move 7.78 um | met | `scripts/check_eco.tcl` in rel1 |
 | global route without overflow | 0 | | met | rel1 |
-| routing (no marker, open or short), LVS | pass | LVS passes; routing not ended | met | rel1 sign-offs |
+| routing (no marker, open or short), LVS | pass | pass | met | rel1 sign-offs |
 | antennas | pass | pass | met | same |
-| DRC | 1 npc.2 marker (lane 2, `and2_0` beside `o21ai_0`); density not checked | sign-off rerun not ended | missed | same |
-| power and static IR drop within 3% per rail | power passes (180.5 mW); drop 0.58% (9.31 mV) | power passes; IR drop not ended | met | same |
+| DRC | 1 npc.2 marker (lane 2, `and2_0` beside `o21ai_0`); density not checked | the same marker | missed | same |
+| power and static IR drop within 3% per rail | power passes (180.5 mW); drop 0.58% (9.31 mV) | power and IR drop pass | met | same |
 
 The mutant draw of sign-off leaves two survivors (runs r1, r5 and r7). The ring request that is never reset is the one that the commit message of
 9039a08 explains (it differs only for a ring reset within one clk period of the request). The other inverts bit 4
