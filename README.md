@@ -81,7 +81,7 @@ with `-j 10`; runs/rel1.rst). Neither revision is signed off.
 | clock insertion at most 3.5 ns, skew at most 0.7 ns (extracted, ss) | 3.527 ns (mean 3.326), skew 0.641 ns | 3.540 ns, skew 0.644 ns (tree frozen) | missed (insertion) | rel1, `scripts/check_clock.tcl` |
 | clock slew at tt at most 150 ps, port-register skew | pass | pass | met | rel1 sign-offs |
 | hold buffers under 8% of cell area | 0.07% in `final.odb` (131 buffers, 1,311 um2) | 9 ECO hold buffers, 90.1 um2 | met | rel1, `scripts/check_hold_area.tcl` and `scripts/check_eco.tcl` |
-| ECO: at most 4% of instances touched, moves of at most 10 um | | 182 of 210,001 (0.09%), largest move 7.78 um | met | `scripts/check_eco.tcl` in rel1 |
+| ECO: at most 4% of instances touched, moves of at most 10 um | | 182 of 210,001 (0.09%), largest move 7.78 um (sign-off's frozen goals count 188 cells touched, and pass) | met | `scripts/check_eco.tcl` in rel1 |
 | global route without overflow | 0 | | met | rel1 |
 | routing (no marker, open or short), LVS | pass | pass | met | rel1 sign-offs |
 | antennas | pass | pass | met | same |
