@@ -184,9 +184,12 @@ hold with 60 ps at every corner in both modes. It misses setup and the 1.0 ns ba
 
 All 14 setup misses start at one register, whose ``sdfxtp_1`` output now drives 124.7 fF at 1.82 ns of slew into
 the ``buf_4`` ``gain10050``; the base meets that path. The functional session read -0.005 ns after its repair, on
-placement estimates of the nets it changed, so the routed form of this net is not what it planned. The transition
-misses sit, as on the base, on nets that carry antenna diodes, where the stage's own extraction reads low. Neither
-cause has been traced further. The clock tree is frozen, and ``scripts/check_clock.tcl`` on the ECO's parasitics
+placement estimates of the nets it changed, so the routed form of this net is not what it planned. In the base the
+register's output runs 212 um to ``gain10050``, then a ``buf_2``, and one antenna diode. The ECO resized
+``gain10050`` to ``buf_4`` and moved it one row (2.72 um), so the net lost its wire and was routed again; routed,
+it loads the register with 124.7 fF, several times what a 212 um net carries, so the new route detours. The stage
+timed that net on its Steiner estimate and never on its route. The transition misses sit, as on the base, on nets
+that carry antenna diodes, where the stage's own extraction reads low. Neither cause has been traced further. The clock tree is frozen, and ``scripts/check_clock.tcl`` on the ECO's parasitics
 reads 3.540 ns and 0.644 ns::
 
     check_clock: insertion 3.540 ns (limit 3.5), skew 0.644 ns (limit 0.7)
