@@ -219,3 +219,19 @@ the clock check, because the killed sign-off had left no ECO parasitics to read:
     checks: FAIL: check_clock
     check_clock: FAIL cannot read .../signoff/toa_engine_eco/parasitics/ss_100C_1v60.spef
     checks-eco: FAIL: check_clock
+
+Hand-off views
+--------------
+
+After both sign-offs, ``make handoff`` and ``make handoff REVISION=eco`` ran in the clone on 4 threads with
+``HANDOFF_SPEF_DIR`` set to each revision's sign-off parasitics. They wrote and checked every view of both
+revisions, in 451 s and 409 s. The func models at ss read the sign-off slacks back (-0.013 ns for the base and
+-0.517 ns for the ECO), and the mean register clock arrival at ss is 2.913 ns::
+
+    handoff: func ss setup WNS -0.013 ns, hold WNS 0.287 ns
+    handoff: func ss clk mean register clock arrival 2.913 ns
+    handoff: every view checked
+    flow: handoff_base done in 451 s
+    flow: handoff_eco done in 409 s
+
+The integration notes still give run r8's figures from its views.

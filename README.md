@@ -33,7 +33,9 @@ The ECO revision was built by the same run from rel1's `final.odb`: it touched 1
 moved no cell more than 7.78 um, and added 9 hold buffers (90.1 um2); its sign-off, run again after the first was killed
 for memory, ended SIGNOFF FAIL on the base's npc.2 marker, with setup at ss missed by 0.517 ns from one net in lane
 0 whose load the ECO's route raised, and 64 pins over its 1.0 ns transition bar at ss. Hold with 60 ps of
-uncertainty is met at every corner in both modes, and the frozen goals pass.
+uncertainty is met at every corner in both modes, and the frozen goals pass. `make handoff` built and checked the
+views of both revisions on rel1's databases with sign-off's parasitics; [doc/integration.rst](doc/integration.rst)
+gives run r8's figures from the same views.
 
 Since r1 the flow and RTL have changed at each cause. Synthesis keeps register names, so that the synthesized
 netlist passes the RTL comparison. The residual unit and the lanes register their selects, clock-gate enables and
