@@ -240,7 +240,7 @@ foreach net [concat $trunk_nets $wide_nets] {
 }
 
 # Legalize the designed cells and hold them
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 detailed_placement
 foreach inst $designed_cells {
     $inst setPlacementStatus FIRM

@@ -334,7 +334,7 @@ estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.04 -max_buffer_percent 8
 
 # Legalize
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -6,7 +6,7 @@ load_stage detail_place
 # Build the stock tree
 # This stands in for the designed trunk in a first routed pass: the tree builder
 # drives every sink from the clock port, SRAM clock pins included.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -sink_clustering_enable -balance_levels -repair_clock_nets

@@ -5,7 +5,7 @@ load_stage detail_place
 # Build the stock tree on a copy of the placed design
 # This trial measures insertion delay and skew by region before the floorplan
 # and the designed trunk are frozen; the main flow does not continue from it.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -sink_clustering_enable -balance_levels -repair_clock_nets

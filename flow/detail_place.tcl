@@ -4,8 +4,10 @@ source $flow_dir/report_units.tcl
 load_stage repair
 
 # Legalize
-# conb_1 beside some cells breaks npc.2, so it gets a site of padding each side.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# conb_1 and and2_0 beside some cells break npc.2, so each gets a site of padding
+# on each side. Every abutting pair of the kit's masters in use whose nitride
+# poly cuts end under 0.27 um apart holds one of the two (scripts/npc_pairs.py).
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -21,10 +21,10 @@ detailed_route -output_drc $stage_dir/droute_drc.rpt -output_maze $stage_dir/dro
 # Global routing has already placed diodes, so these rounds are a guard. They
 # are the post-route stage's rounds: a diode for each net that fails, and the
 # long guides of a net that still fails after its diode moved two layers up.
-# The detailed placer places the diodes, and conb_1 keeps its padding against
-# npc.2.
+# The detailed placer places the diodes, and conb_1 and and2_0 keep their
+# padding against npc.2.
 source $flow_dir/routed_repair.tcl
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0} -left 1 -right 1
 repair_antenna_rounds droute 3
 
 save_stage droute

@@ -125,8 +125,9 @@ proc remove_fill {} {
 }
 
 # Pad the tie cells that have room
-# conb_1 beside some cells breaks npc.2, so a tie cell gets a site of padding on
-# each side. Tie cells that already abut a cell or an SRAM edge stay unpadded,
+# conb_1 and and2_0 beside some cells break npc.2, so each gets a site of
+# padding on each side (scripts/npc_pairs.py lists the pairs). Cells of the two
+# that already abut a cell or an SRAM edge stay unpadded,
 # because the placement check would refuse the unchanged layout. The padding is
 # dropped before fill, which abuts tie cells as in finish.
 proc pad_tie_cells {} {
@@ -142,7 +143,7 @@ proc pad_tie_cells {} {
             continue
         }
         dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
-        if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+        if {[[$inst getMaster] getName] in {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}} {
             lappend ties $inst
         }
     }
@@ -171,7 +172,7 @@ proc pad_tie_cells {} {
             lappend padded $inst
         }
     }
-    puts "flow: padded [llength $padded] tie cells, [expr {[llength $ties] - [llength $padded]}] abut a cell or an SRAM"
+    puts "flow: padded [llength $padded] tie and and2_0 cells, [expr {[llength $ties] - [llength $padded]}] abut a cell or an SRAM"
     return $padded
 }
 
