@@ -222,8 +222,19 @@ proc repair_round {round} {
     utl::teeStringBegin
     global_route -end_incremental -allow_congestion -congestion_iterations 20 -congestion_report_file $report -verbose
     set overflow [total_overflow [utl::teeStringEnd]]
-    if {$overflow > 0 && [llength [overflow_away_from_srams $report]] > 0} {
-        error "flow: the incremental route of repair round $round left overflow away from the SRAMs"
+    # The incremental route does not always write its congestion report: in run
+    # rel2 repair round 1 left an overflow of 7 and no report. A small overflow
+    # without a report is left to the detailed router, which fails on any
+    # violation that it leaves; a larger one fails here.
+    if {$overflow > 0 && [file exists $report]} {
+        if {[llength [overflow_away_from_srams $report]] > 0} {
+            error "flow: the incremental route of repair round $round left overflow away from the SRAMs"
+        }
+    } elseif {$overflow > 50} {
+        error "flow: the incremental route of repair round $round left $overflow overflow and wrote no congestion report"
+    } elseif {$overflow > 0} {
+        puts "flow: the incremental route of repair round $round wrote no congestion report, its overflow of $overflow\
+            is left to the detailed router"
     }
     puts "flow: repair round $round left $overflow overflow"
     report_route_timing "groute after repair round $round"
