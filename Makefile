@@ -122,10 +122,12 @@ gds: finish
 layout: gds
 
 # Hold and transition ECO on the routed database
-# The ECO runs in three sessions: shift-mode repair, functional repair, then the
-# route and the views. With ECO_SPEF_DIR set, both repairs read sign-off's
+# The ECO runs in sessions of its own: shift-mode repair, functional repair, the
+# route and the views, then a settle step that times the routed result on the
+# kit's extraction and, where it misses, repairs and routes once more
+# (flow/route_settle.sh). With ECO_SPEF_DIR set, both repairs read sign-off's
 # parasitics from that folder, so they join the hash.
-ECO_INPUTS = flow/eco.tcl flow/routed_repair.tcl flow/router_check.tcl flow/fill.tcl flow/route_step.sh
+ECO_INPUTS = flow/eco.tcl flow/routed_repair.tcl flow/router_check.tcl flow/fill.tcl flow/route_step.sh flow/route_settle.sh
 ECO_SPEF = $(if $(ECO_SPEF_DIR),$(addprefix $(ECO_SPEF_DIR)/,ss_100C_1v60.spef tt_025C_1v80.spef ff_n40C_1v95.spef))
 
 .PHONY: eco-shift eco-repair eco eco-gds postroute
@@ -139,7 +141,7 @@ eco-repair: eco-shift
 
 eco: eco-repair
 	$(call run_stage,eco,eco_repair,$(ECO_INPUTS) scripts/check_eco.tcl, \
-	  ECO_STEP=route flow/route_step.sh $(OPENROAD) flow/eco.tcl && \
+	  flow/route_settle.sh ECO_STEP $(OPENROAD) flow/eco.tcl && \
 	  BASE_DB=$(STAGE_DIR)/final.odb ECO_DB=$(STAGE_DIR)/eco.odb $(OPENROAD) scripts/check_eco.tcl)
 
 eco-gds: eco
@@ -167,12 +169,13 @@ handoff: $(if $(filter eco,$(REVISION)),eco-gds,gds)
 	  HANDOFF_FUNC_SDC=$(abspath $(HANDOFF_SDC)_func.sdc) HANDOFF_SHIFT_SDC=$(abspath $(HANDOFF_SDC)_shift.sdc) \
 	  HANDOFF_SPEF_DIR=$(HANDOFF_SPEF_DIR) flow/handoff.sh)
 
-# Post-route repair of the base at its own figures
+# Post-route repair of the base at its own figures, routed, then settled on its
+# own routes and routed once more where it missed (flow/route_settle.sh)
 postroute: droute
 	$(call run_stage,postroute,droute,flow/postroute.tcl flow/routed_repair.tcl flow/router_check.tcl flow/fill.tcl flow/route_step.sh \
-	  constraints/toa_engine_shift.sdc, \
+	  flow/route_settle.sh constraints/toa_engine_shift.sdc, \
 	  POSTROUTE_STEP=repair $(OPENROAD) flow/postroute.tcl && POSTROUTE_STEP=shift $(OPENROAD) flow/postroute.tcl && \
-	  POSTROUTE_STEP=route flow/route_step.sh $(OPENROAD) flow/postroute.tcl)
+	  flow/route_settle.sh POSTROUTE_STEP $(OPENROAD) flow/postroute.tcl)
 
 # Own sign-off scripts
 # Each covers a target that the sign-off command does not measure. All of them
@@ -188,6 +191,7 @@ checks:
 	HOLD_DB=$(STAGE_DIR)/final.odb $(OPENROAD) scripts/check_hold_area.tcl || failed="$$failed check_hold_area"; \
 	PLACED_DB=$(STAGE_DIR)/detail_place.odb FLOORPLAN_DB=$(STAGE_DIR)/floorplan.odb \
 	  $(OPENROAD) scripts/check_placement.tcl || failed="$$failed check_placement"; \
+	$${PYTHON_EXE:-python3} scripts/npc_pairs.py $(STAGE_DIR)/final.v || failed="$$failed npc_pairs"; \
 	if [ -n "$$failed" ]; then echo "checks: FAIL:$$failed"; exit 1; fi; \
 	echo "checks: PASS"
 

@@ -5,8 +5,8 @@ source [file join [file dirname [info script]] routed_repair.tcl]
 # Each step runs in a session of its own, so that the shift constraints can be
 # read and the router never shares memory with three corners of parasitics.
 set step $::env(ECO_STEP)
-if {$step ni {shift func route}} {
-    error "flow: ECO_STEP is $step, expected shift, func or route"
+if {$step ni {shift func route settle}} {
+    error "flow: ECO_STEP is $step, expected shift, func, route or settle"
 }
 set corners {ss tt ff}
 set hold_margin 0.015
@@ -104,7 +104,7 @@ if {$step eq "func"} {
 # Route the changed nets and write the ECO views
 if {$step eq "route"} {
     read_corner_libraries ss
-    read_db [route_step_input $stage_dir/eco_repair.odb $stage_dir/eco_route_retry.odb]
+    read_db [route_step_input [route_first_input eco $stage_dir/eco_repair.odb] $stage_dir/eco_route_retry.odb]
     route_changed_nets eco
     fill_and_rename
 
@@ -113,4 +113,17 @@ if {$step eq "route"} {
     write_def $stage_dir/eco.def
     write_verilog -remove_cells [concat $fill_cells sky130_fd_sc_hd__tapvpwrvgnd_1] $stage_dir/eco.v
     puts "flow: wrote eco.odb, eco.def and eco.v in $stage_dir"
+}
+
+# Settle the routed ECO on its own routes
+# The functional step timed the nets that it changed on placement estimates. In
+# run rel1 sign-off then found setup at -0.517 ns behind one rerouted register
+# output (124.7 fF) and 64 pins over 1.0 ns, the ECO step none. The routed ECO is
+# timed here on the kit's extraction in the functional mode, and what misses is
+# repaired once more and routed again (flow/route_settle.sh). Setup repair
+# resizes and buffers only: no gate is cloned, so the logic stays as it was.
+# The shift mode is not timed again here; sign-off times it.
+if {$step eq "settle"} {
+    exit [settle_routed eco $stage_dir/eco.odb $project_root/constraints/toa_engine_eco_func.sdc $corners \
+        0.05 $hold_margin 10 -skip_gate_cloning]
 }

@@ -5,8 +5,8 @@ source [file join [file dirname [info script]] routed_repair.tcl]
 # Repair and routing run in sessions of their own, so that the router never
 # shares memory with the parasitics of the repair.
 set step $::env(POSTROUTE_STEP)
-if {$step ni {repair shift route}} {
-    error "flow: POSTROUTE_STEP is $step, expected repair, shift or route"
+if {$step ni {repair shift route settle}} {
+    error "flow: POSTROUTE_STEP is $step, expected repair, shift, route or settle"
 }
 set corners {ss ff}
 
@@ -21,10 +21,25 @@ set hold_margin 0.030
 # Route the changed nets
 if {$step eq "route"} {
     read_corner_libraries ss
-    read_db [route_step_input $stage_dir/postroute_shift.odb $stage_dir/postroute_route_retry.odb]
+    read_db [route_step_input [route_first_input postroute $stage_dir/postroute_shift.odb] \
+        $stage_dir/postroute_route_retry.odb]
     route_changed_nets postroute
     save_stage postroute
     exit
+}
+
+# Settle the routed repair on its own routes
+# The repair step timed the nets that it changed on placement estimates; run
+# rel1's wire15616 came out at 1.628 ns at sign-off. The routed result is timed
+# here on the kit's extraction in the functional mode, and what misses is
+# repaired once more and routed again (flow/route_settle.sh). The setup margin
+# is smaller than the repair step's, since every net is now timed on its route.
+# The shift mode is not timed again here; sign-off times it.
+if {$step eq "settle"} {
+    if {![info exists ::env(FLOW_SDC)] || ![file readable $::env(FLOW_SDC)]} {
+        error "flow: FLOW_SDC is not set or not readable"
+    }
+    exit [settle_routed postroute $stage_dir/postroute.odb $::env(FLOW_SDC) $corners 0.05 $hold_margin 10 {}]
 }
 
 # Repair hold in the shift mode

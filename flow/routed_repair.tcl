@@ -1051,3 +1051,65 @@ proc rename_cells_named_as_nets {} {
     puts "flow: renamed $renamed cells that shared a name with a net"
     return $renamed
 }
+
+# Settle a routed repair on its own routes
+# A repair step times the nets that it changes on placement estimates, and the
+# router can take such a net far from its Steiner tree: in run rel1, post-route
+# repair put the buf_16 wire15616 in front of a 1.5 mm net that still carried 44
+# antenna diodes along its old route (1.628 ns at sign-off), and the ECO's
+# repeater route_repeater_16 drove 584 fF through 5 kOhm on a net whose pins span
+# 567 um (2.72 ns at sign-off). Neither stage timed its routed result. This step
+# extracts the routed database with the kit's rules, so that every net is timed
+# on its own route, and repairs what misses there: long routes are repeated along
+# their wires, the rest goes to repair_design, then setup and hold repair.
+# It returns 10 after it wrote name_settle.odb with changes, for one more route,
+# and 0 when the routed result needs no change, so that the routed database stands.
+proc settle_routed {name odb sdc corners setup_margin hold_margin slew_margin setup_args} {
+    set spef_files [extract_corner_spefs $odb ${name}_settle $corners]
+    load_routed $odb $sdc $corners $spef_files
+    report_repair_timing settle_before $corners
+
+    remove_fill
+    set padded [pad_tie_cells]
+    set placed [record_placement]
+    set pins_before [net_pins]
+    set frozen [freeze_clock_and_flops]
+    start_incremental_route
+    est::set_parasitics_src placement
+
+    repeat_long_routes 1000 sky130_fd_sc_hd__buf_12 $::stage_dir/${name}_settle_slew.rpt
+    repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns 20 -max_passes 200 \
+        -max_buffer_percent 1 {*}$setup_args
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
+    set mended [mend_hold_endpoints $corners $hold_margin]
+    puts "flow: $mended delay cells added after hold repair"
+
+    set changes [placement_changes $placed]
+    set changed 0
+    foreach change {added resized moved removed} {
+        incr changed [llength [dict get $changes $change]]
+    }
+    if {$changed == 0} {
+        puts "flow: the routed result of $name needs no change on its own extraction"
+        return 0
+    }
+    legalize_changed $placed $frozen
+    unpad_tie_cells $padded
+    check_frozen $placed $frozen
+    end_incremental_route $pins_before $::stage_dir/${name}_settle_congestion.rpt
+    report_repair_timing settle_after $corners
+    thaw_clock
+    write_db $::stage_dir/${name}_settle.odb
+    puts "flow: wrote $::stage_dir/${name}_settle.odb, routing $name once more"
+    return 10
+}
+
+# Pick the database that a route step starts from
+# FLOW_ROUTE_INPUT=settle takes the settle step's database (flow/route_settle.sh).
+proc route_first_input {name input} {
+    if {[info exists ::env(FLOW_ROUTE_INPUT)] && $::env(FLOW_ROUTE_INPUT) eq "settle"} {
+        return $::stage_dir/${name}_settle.odb
+    }
+    return $input
+}
