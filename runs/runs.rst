@@ -488,6 +488,22 @@ placement or global-route parasitics. Area counts cells, taps and SRAMs. Figures
      -
      - routing and LVS pass; 1 npc.2 marker
      - 64 pins over 1.0 ns at ss; 188 cells touched (sign-off's count)
+   * - settle trial on rel1's postroute.odb (88a1ecf's scripts, 3 threads), settle.rst
+     - post-route settle round, routed again
+     - -0.005 (own extraction), -0.013 at sign-off (timing checks only)
+     -
+     - +0.029 (ff, own), +0.019 at sign-off
+     -
+     - 0 router violations, 0 antenna nets
+     - net15606 repeated; electrical passes at sign-off
+   * - settle trial on rel1's eco.odb (88a1ecf's scripts, 3 threads), settle.rst
+     - ECO settle round, routed again
+     - -0.008 at sign-off (timing checks only)
+     -
+     - met with 60 ps (+0.009)
+     -
+     - 0 router violations, 0 antenna nets
+     - 12 pins over 1.0 ns at ss (worst 1.071 ns); 388 of 210,001 touched (0.18%), longest move 8.70 um
    * - ECO on r3's post-route database (flow 77fa95d, 3 threads), eco_r3.rst
      - ECO layout, sign-off stopped for memory
      - -0.779 (report)
