@@ -18,6 +18,11 @@ set corners {ss ff}
 # covers that with 13 ps to spare.
 set hold_margin 0.030
 
+# Reach of a resized cell in legalization
+# The base has no 10 um move limit, so a resized cell may move 30 um across and
+# two rows (flow/routed_repair.tcl, legalize_changed).
+set resize_reach {30 6}
+
 # Route the changed nets
 if {$step eq "route"} {
     read_corner_libraries ss

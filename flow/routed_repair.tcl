@@ -613,10 +613,17 @@ proc sta_pin_of {iterm} {
 # Legalize the new and resized cells
 # New cells go first, with every other cell LOCKED. Resized cells follow, with
 # every other cell LOCKED again, and move by 7 um across and one row at most from
-# the place where repair resized them, which keeps the sum of both under 10 um. A resized cell that finds no site
-# there gets its old size and place back and is held, and its net is left to
-# the reports. Cells are PLACED again after each step.
+# the place where repair resized them, which keeps the sum of both under 10 um
+# for the ECO. The base's post-route stage sets resize_reach wider, since its
+# cells may move: on rel1's post-route layout the settle step's one setup fix, a
+# larger g_lane[3].u_lane/_07554_ on the path to sum_g[34], found no site within
+# 7 um and a row and was undone, and the path kept its -0.013 ns at sign-off
+# (runs/settle.rst). A resized cell that finds no site within the reach gets its
+# old size and place back and is held, and its net is left to the reports.
+# Cells are PLACED again after each step.
+set resize_reach {7 3}
 proc legalize_changed {placed frozen} {
+    lassign $::resize_reach reach_x reach_y
     set block [ord::get_db_block]
     set unchanged {}
     set resized {}
@@ -649,7 +656,7 @@ proc legalize_changed {placed frozen} {
     if {[llength $resized] > 0} {
         for {set attempt 1} {$attempt <= 10} {incr attempt} {
             utl::teeStringBegin
-            set failed [catch {detailed_placement -max_displacement {7 3}} message]
+            set failed [catch {detailed_placement -max_displacement $::resize_reach} message]
             set output [utl::teeStringEnd]
             if {!$failed} {
                 break
@@ -661,7 +668,7 @@ proc legalize_changed {placed frozen} {
             foreach {line name} $names {
                 set inst [$block findInst $name]
                 if {$inst eq "NULL" || ![dict exists $placed $name]} {
-                    error "flow: $name finds no site within 7 um and one row"
+                    error "flow: $name finds no site within $reach_x um across and $reach_y um up or down"
                 }
                 lassign [dict get $placed $name] master location status orient
                 $inst swapMaster [[ord::get_db] findMaster $master]
@@ -678,7 +685,8 @@ proc legalize_changed {placed frozen} {
                 $inst setOrient $orient
                 $inst setLocation {*}$location
             }
-            puts "flow: [expr {[llength $names] / 2}] resized cells find no site within 7 um and one row, size and place restored"
+            puts "flow: [expr {[llength $names] / 2}] resized cells find no site within $reach_x um across and\
+                $reach_y um up or down, size and place restored"
         }
     }
     foreach inst [concat $unchanged $resized $added] {
