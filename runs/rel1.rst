@@ -92,9 +92,11 @@ are over the 1.5 ns transition limit at ss in both modes::
             fail setup/func/ss_100C_1v60: -0.013325 ns (at least 0), g_lane[3].u_lane/point_weight[2]$_SDFF_PN1_/Q to g_lane[3].u_lane/sum_g[34]$_SDFFCE_PP0P_/D; 1 of 38677 endpoints miss
 
 The 45 pins are the load and the 44 antenna diodes of ``net15606``, which the ``buf_16`` ``wire15616`` drives to
-one input in ``u_interp``. The post-route stage found no pin over the limit with its 10% margin on its own
-extraction, so that extraction is optimistic for this net by more than 0.26 ns, and the electrical row had been
-taken out of the open items before the run on r8's evidence. The slack row was open, so setup reads OPEN.
+one input in ``u_interp``. The post-route stage found no pin over the limit with its 10% margin, and the electrical
+row had been taken out of the open items before the run on r8's evidence. Traced later (runs/settle.rst): the
+post-route repair itself created ``wire15616`` in front of the net and timed it on a placement estimate, and the
+stage never timed its routed result; its own extraction of the routed ``postroute.odb`` reads the same 45 pins as
+sign-off. The slack row was open, so setup reads OPEN.
 
 The DRC marker is one npc.2 spacing at (1258.64, 1369.32), on the left edge of the ``and2_0`` ``g_lane[2].u_lane/_07609_``,
 which abuts the ``o21ai_0`` ``_07717_`` in its row, with decap cells in the rows above and below. The finish stage
@@ -189,7 +191,9 @@ register's output runs 212 um to ``gain10050``, then a ``buf_2``, and one antenn
 ``gain10050`` to ``buf_4`` and moved it one row (2.72 um), so the net lost its wire and was routed again; routed,
 it loads the register with 124.7 fF, several times what a 212 um net carries, so the new route detours. The stage
 timed that net on its Steiner estimate and never on its route. The transition misses sit, as on the base, on nets
-that carry antenna diodes, where the stage's own extraction reads low. Neither cause has been traced further. The clock tree is frozen, and ``scripts/check_clock.tcl`` on the ECO's parasitics
+that the ECO changed and that carry antenna diodes. Traced later (runs/settle.rst): the stage's own extraction of the
+routed ``eco.odb`` reads -0.519 ns and 62 pins over, as sign-off does, so the misses come from not timing the routed
+result; the new settle step times it and repairs once more. The clock tree is frozen, and ``scripts/check_clock.tcl`` on the ECO's parasitics
 reads 3.540 ns and 0.644 ns::
 
     check_clock: insertion 3.540 ns (limit 3.5), skew 0.644 ns (limit 0.7)
