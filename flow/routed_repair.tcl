@@ -330,7 +330,9 @@ proc mend_hold_endpoints {corners margin {limit 4}} {
 # is followed along its own routed wire, and a buffer goes in wherever the wire
 # behind a point grows past max_length. The new nets are then estimated from
 # placement like every other changed net.
-proc repeat_long_routes {max_length buffer_cell report} {
+# With split_share above 0, a net's limit is also that share of its own routed
+# length, so that every net over its transition limit gets a repeater.
+proc repeat_long_routes {max_length buffer_cell report {split_share 0}} {
     report_check_types -max_slew -violators > $report
     set nets [dict create]
     set file [open $report]
@@ -358,7 +360,16 @@ proc repeat_long_routes {max_length buffer_cell report} {
             incr frozen
             continue
         }
-        set count [repeat_routed_net $net $limit $buffer_cell $dbu]
+        set net_limit $limit
+        if {$split_share > 0 && [$net getWire] ne "NULL"} {
+            set routed 0
+            foreach segment [lindex [route_segments [$net getWire]] 0] {
+                lassign $segment x1 y1 x2 y2
+                incr routed [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+            }
+            set net_limit [expr {min($limit, round($routed * $split_share))}]
+        }
+        set count [repeat_routed_net $net $net_limit $buffer_cell $dbu]
         if {$count < 0} {
             puts "flow: the wire of $name does not join its pins, left to repair_design"
             incr unread
@@ -1087,6 +1098,14 @@ proc settle_routed {name odb sdc corners setup_margin hold_margin slew_margin se
 
     repeat_long_routes 1000 sky130_fd_sc_hd__buf_12 $::stage_dir/${name}_settle_slew.rpt
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+
+    # Repeat the nets that repair_design leaves over their limit
+    # repair_design plans on a Steiner tree and leaves a routed net alone when
+    # that tree meets the limit though the route does not. On run rel2's base it
+    # left g_lane[2].u_lane/u_solve/_00156_ (an o21ai_4, the largest size, with 8
+    # antenna diodes) at 1.52 ns against 1.5 ns. Each net still over its limit on
+    # its own route gets a repeater where half of its routed wire lies behind.
+    repeat_long_routes 1000 sky130_fd_sc_hd__buf_12 $::stage_dir/${name}_settle_slew_left.rpt 0.5
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns 20 -max_passes 200 \
         -max_buffer_percent 1 {*}$setup_args
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
