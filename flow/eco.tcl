@@ -123,10 +123,13 @@ if {$step eq "route"} {
 # repaired once more and routed again (flow/route_settle.sh). Setup repair
 # resizes and buffers only: no gate is cloned, so the logic stays as it was.
 # The shift mode is not timed again here; sign-off times it. Transitions are
-# repaired with a 20% margin: tried on rel1's ECO with 10%, the settle step read
-# 4 pins over 0.9 ns on its estimates, and sign-off then found 12 pins at up to
-# 1.071 ns on the nets that it had changed (runs/settle.rst).
+# repaired with a 10% margin. Tried on rel1's ECO with 10%, the settle step
+# changed 153 cells and sign-off then found 12 pins at up to 1.071 ns on nets
+# that it had changed (runs/settle.rst). With 20% on rel2's ECO it changed 645
+# cells, rerouted 1,347 nets, and sign-off found 243 pins at up to 6.08 ns
+# (runs/rel2.rst): the nets that the settle step changes are routed once more
+# and not timed again, so a larger repair leaves more of them to chance.
 if {$step eq "settle"} {
     exit [settle_routed eco $stage_dir/eco.odb $project_root/constraints/toa_engine_eco_func.sdc $corners \
-        0.05 $hold_margin 20 -skip_gate_cloning]
+        0.05 $hold_margin 10 -skip_gate_cloning]
 }

@@ -488,6 +488,38 @@ placement or global-route parasitics. Area counts cells, taps and SRAMs. Figures
      -
      - routing and LVS pass; 1 npc.2 marker
      - 64 pins over 1.0 ns at ss; 188 cells touched (sign-off's count)
+   * - rel2 (a8528d5, stopped in global route; resumed at 88a1ecf, post-route at 133fb37; 12 threads), rel2.rst
+     - global route after two repair rounds
+     - -0.564
+     - -14.9
+     - +0.329 (ss), +0.038 (ff)
+     - 7 and 8 after the repair rounds' incremental routes
+     - not run
+     - tree stage 3.471 ns, 0.556 ns skew (rel1's figures)
+   * - same, post-route stage with its settle step, own extraction
+     - detailed route, extracted
+     - +0.039 before, +0.081 at the settle step
+     -
+     - +0.288 (ss), +0.018 (ff) before the settle step's 3 hold buffers
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 10 slew pins (one net) left by the settle step
+   * - same, sign-off on final.odb (-j 6), rel2.rst
+     - final, extracted
+     - +0.077
+     - 0
+     - met in both modes at every corner (+0.029)
+     - 0
+     - DRC, routing, LVS and antennas pass
+     - clock insertion 3.541 ns, skew 0.666 ns; 10 pins of one net at 1.524 ns; 2 SRAM outputs over 27.56 fF
+   * - same, ECO by hand at 28911fc (8 threads; settle margin 20%), rel2.rst
+     - ECO layout, sign-off's timing checks only (-j 12)
+     - +0.006
+     -
+     - -0.009 at ff with 60 ps (4 endpoints)
+     -
+     - 0 router violations, antennas pass
+     - 243 pins over 1.0 ns at ss (worst 6.08 ns); 1,042 of 210,466 touched (0.50%), longest move 9.62 um
    * - settle trial on rel1's postroute.odb (88a1ecf's scripts, 3 threads), settle.rst
      - post-route settle round, routed again
      - -0.005 (own extraction), -0.013 at sign-off (timing checks only)

@@ -1,19 +1,19 @@
 name,figure,value
 toa_engine,bench_cycles_per_reply,397
 toa_engine,bench_workload_start_ns,373345
-toa_engine,cell_area_um2,1.85377e+06
+toa_engine,cell_area_um2,1.85495e+06
 toa_engine,core_area_um2,6.74882e+06
 toa_engine,die_area_um2,6.8694e+06
 toa_engine,excepted_endpoints,320
 toa_engine,exceptions,12
-toa_engine,hold_slack_ns,0.005656
+toa_engine,hold_slack_ns,0.028709
 toa_engine,max_delays_ns,12.195
 toa_engine,period_ns,12.195
-toa_engine,power_mw,180.519
-toa_engine,setup_slack_ns,-0.013325
+toa_engine,power_mw,180.552
+toa_engine,setup_slack_ns,0.076588
 toa_engine,synth_cells,178486
 toa_engine,timed_endpoints,81670
-toa_engine,wire_length_um,1.01934e+07
+toa_engine,wire_length_um,1.02249e+07
 toa_engine_eco,bench_cycles_per_reply,397
 toa_engine_eco,bench_workload_start_ns,373345
 toa_engine_eco,cell_area_um2,1.85586e+06
