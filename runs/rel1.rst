@@ -168,7 +168,7 @@ converged in a new session, and three antenna rounds took 10 nets to 0::
 
 The ECO's sign-off started beside the base's at 23:31 UTC and was killed by the kernel's out-of-memory handler at
 23:49 (16.8 GB resident), while the base's sign-off was ending and a short OpenROAD session read ``final.odb`` for
-this record. Its Magic and KLayout DRC runs were left behind and were ended by hand. Its checks up to then passed: design, bench, size, structure, coverage, equivalence with the
+this record. Its Magic and KLayout DRC runs were left behind and were ended afterwards. Its checks up to then passed: design, bench, size, structure, coverage, equivalence with the
 base, antennas, the frozen table, placement, mutants and the gate-level runs. It was run again by itself
 (``signoff run -j 10 --record signoff/toa_engine_eco.toml``) after ``make signoff`` ended. ``make signoff`` now
 starts the ECO's sign-off only after the base's has ended.

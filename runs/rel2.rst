@@ -36,14 +36,14 @@ release 1.0 is not declared on it. Every figure is at ss unless a corner is name
    * - 05:02:09
      - 28911fc
      - pulled (second repeater pass of the settle step); the second detailed route was stopped before it wrote
-       a database, and the ECO stages were run by hand with the Makefile's commands (8 threads) from 05:02:34
+       a database, and the ECO stages were run outside make by a script with the Makefile's commands (8 threads) from 05:02:34
    * - 06:14:54
      - 
      - ``make signoff`` ends (exit 2): base sign-off and ``make checks`` done; the ECO's sub-make had been stopped, so
        its sign-off did not start
    * - 06:36:47
      - 28911fc
-     - ECO stages by hand done (94 minutes)
+     - ECO stages done (94 minutes)
    * - 06:36:54 to 06:58:57
      - 28911fc
      - ECO sign-off with its timing checks only (``-j 12``)
@@ -173,7 +173,7 @@ the hold-buffer area (120 buffers, 1,201 um2, 0.06%), the placement check (46.8%
 ECO revision
 ------------
 
-The ECO stages ran by hand from 05:02 UTC, beside the base's sign-off, with the Makefile's commands at 8 threads
+The ECO stages ran outside make from 05:02 UTC, beside the base's sign-off, with the Makefile's commands at 8 threads
 (``/var/cache/toa/rel2_eco.sh``), on rel2's ``final.odb`` extracted with the kit's rules. The shift session added one
 cell. The functional session read 967 pins over the 1.0 ns bar and +0.081 ns of setup; it repeated 43 of 99 long
 nets along their routes with 59 buffers, and ``repair_design`` took the rest, leaving 15 pins on its estimates. The
@@ -203,7 +203,7 @@ The ECO stages took 94 minutes (shift 7, functional 5, route, settle and second 
 margin took the touched share from rel1's 0.09% to 0.50%, and the largest move to 9.62 um, close to the 10 um limit.
 
 Sign-off ran on the ECO with only its timing checks and the cheap structural ones, since a full run would have
-ended after the session's time (``signoff run signoff/toa_engine_eco.toml --only
+ended too late for this record (``signoff run signoff/toa_engine_eco.toml --only
 slack,electrical,parasitics,corners,frozen,goals,equiv,antenna -j 12``, 06:37 to 06:59 UTC, without ``--record``).
 Equivalence with the base, the frozen table and antennas pass; the goals check errs on the two figures that only
 the checks left out measure (``bench_cycles_per_reply``, ``die_area_um2``), and counts 1,079 cells touched::

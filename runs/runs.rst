@@ -512,7 +512,7 @@ placement or global-route parasitics. Area counts cells, taps and SRAMs. Figures
      - 0
      - DRC, routing, LVS and antennas pass
      - clock insertion 3.541 ns, skew 0.666 ns; 10 pins of one net at 1.524 ns; 2 SRAM outputs over 27.56 fF
-   * - same, ECO by hand at 28911fc (8 threads; settle margin 20%), rel2.rst
+   * - same, ECO outside make at 28911fc (8 threads; settle margin 20%), rel2.rst
      - ECO layout, sign-off's timing checks only (-j 12)
      - +0.006
      -

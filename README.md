@@ -38,7 +38,7 @@ routes and repairs once more ([runs/settle.rst](runs/settle.rst)): tried on rel1
 45 slew pins and took the ECO from -0.517 ns and 64 pins over 1.0 ns to -0.008 ns and 12 pins (timing checks of
 sign-off only).
 
-rel2's ECO revision (stages at 28911fc, run by hand) touched 1,042 of 210,466 instances (0.50%), moved no cell more
+rel2's ECO revision (stages at 28911fc, run outside make) touched 1,042 of 210,466 instances (0.50%), moved no cell more
 than 9.62 um and added 2 hold buffers (20.0 um2); `scripts/check_eco.tcl` passes. Only sign-off's timing checks
 were run on it: setup is met (+0.006 ns), hold with 60 ps misses by 9.5 ps at ff on four scan paths, and 243 pins are
 over the 1.0 ns bar at ss (worst 6.08 ns), after a settle repair at a 20% margin changed 645 cells and routed them
@@ -72,7 +72,7 @@ cycle-exact comparison show them equal to the old signals).
 
 The table gives each target of the specification with the base revision's figures from run rel2 (layout at
 88a1ecf, post-route stage at 133fb37; `signoff run -j 6 --record` on `final.odb`; runs/rel2.rst) and the ECO
-revision's from rel2's ECO where sign-off's checks were run on it (ECO stages at 28911fc, run by hand with the
+revision's from rel2's ECO where sign-off's checks were run on it (ECO stages at 28911fc, run outside make with the
 Makefile's commands; `signoff run --only slack,electrical,parasitics,corners,frozen,goals,equiv,antenna`), else from run rel1 (ff8555e resumed at 6cb2e71;
 runs/rel1.rst), as each cell says. Neither revision is signed off.
 
