@@ -85,7 +85,8 @@ if {$step eq "func"} {
     start_incremental_route
     est::set_parasitics_src placement
 
-    repeat_long_routes 1000 sky130_fd_sc_hd__buf_12 $stage_dir/eco_slew_base.rpt
+    set detours [find_detours $stage_dir/eco_detours.rpt 100 3]
+    repeat_long_routes 1000 sky130_fd_sc_hd__buf_12 $stage_dir/eco_slew_base.rpt 0 $detours
     repair_design -slew_margin 5 -cap_margin 5
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
     set mended [mend_hold_endpoints $corners $hold_margin]
@@ -95,6 +96,7 @@ if {$step eq "func"} {
     unpad_tie_cells $padded
     check_frozen $placed $frozen
     end_incremental_route $pins_before $stage_dir/eco_congestion.rpt
+    reroute_detours $detours
     report_repair_timing after_func $corners
     thaw_clock
     write_db $stage_dir/eco_repair.odb

@@ -111,6 +111,9 @@ start_incremental_route
 est::set_parasitics_src placement
 
 # Repair transitions, setup at ss, then hold
+# Short nets that the router took far round are routed again within the box
+# round their pins (find_detours in flow/routed_repair.tcl); the route step
+# joins them and the settle step times them.
 # Long routed wires are repeated along their routes first, because repair_design
 # plans on a Steiner tree that does not see the detours around the SRAMs. Setup
 # repair is bounded, because it serves the last misses of a closed layout. It
@@ -118,7 +121,8 @@ est::set_parasitics_src placement
 # of two merged nets (GRT-0703). Setup is repaired to a 0.15 ns margin, because
 # the changed nets are timed on placement estimates: on run r7 the stage read
 # +0.020 ns after repair and the routed layout -0.111 ns at sign-off.
-repeat_long_routes 1000 sky130_fd_sc_hd__buf_12 $stage_dir/postroute_slew_base.rpt
+set detours [find_detours $stage_dir/postroute_detours.rpt 100 3]
+repeat_long_routes 1000 sky130_fd_sc_hd__buf_12 $stage_dir/postroute_slew_base.rpt 0 $detours
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.15 -skip_buffer_removal -repair_tns 20 -max_passes 200 -max_buffer_percent 1
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
@@ -130,6 +134,7 @@ legalize_changed $placed $frozen
 unpad_tie_cells $padded
 check_frozen $placed $frozen
 end_incremental_route $pins_before $stage_dir/postroute_congestion.rpt
+reroute_detours $detours
 report_repair_timing after $corners
 thaw_clock
 write_db $stage_dir/postroute_placed.odb

@@ -6,26 +6,41 @@
 # router), 'settle' times the routed result on the kit's extraction and exits 10
 # after it wrote a repaired database, or 0 when nothing needs a change. After a
 # settle that changed the layout, the route step runs once more from that
-# database (FLOW_ROUTE_INPUT=settle). There is one settle round: its own routes
-# are left to sign-off. Any other exit code fails.
+# database (FLOW_ROUTE_INPUT=settle). Any other exit code fails.
+#
+# Settle rounds
+# The nets that a settle round changes are routed again, and on run rel2's ECO
+# that second route, untimed, left 243 pins over 1.0 ns at sign-off after one
+# round had changed 645 cells (runs/rel2.rst). A second round times the route of
+# the first round's changes and repairs what misses there; the route of its own,
+# smaller, set of changes is left to sign-off. FLOW_SETTLE_ROUNDS sets the count
+# (1 or 2).
 set -u
 if [ $# -lt 2 ]; then
     echo "route_settle: usage: route_settle.sh STEP_VARIABLE command [argument ...]" >&2
+    exit 2
+fi
+rounds=${FLOW_SETTLE_ROUNDS:-2}
+if [ "$rounds" != 1 ] && [ "$rounds" != 2 ]; then
+    echo "route_settle: FLOW_SETTLE_ROUNDS is '$rounds', expected 1 or 2" >&2
     exit 2
 fi
 variable=$1
 shift
 here=$(dirname "$0")
 env "$variable=route" FLOW_ROUTE_INPUT=step "$here/route_step.sh" "$@" || exit $?
-env "$variable=settle" "$@"
-status=$?
-if [ $status -eq 0 ]; then
-    echo "route_settle: the routed result needs no change"
-    exit 0
-fi
-if [ $status -ne 10 ]; then
-    echo "route_settle: settle step failed with code $status" >&2
-    exit $status
-fi
-echo "route_settle: settle changed the layout, routing once more"
-env "$variable=route" FLOW_ROUTE_INPUT=settle "$here/route_step.sh" "$@"
+for round in $(seq 1 "$rounds"); do
+    env "$variable=settle" "$@"
+    status=$?
+    if [ $status -eq 0 ]; then
+        echo "route_settle: round $round: the routed result needs no change"
+        exit 0
+    fi
+    if [ $status -ne 10 ]; then
+        echo "route_settle: round $round: settle step failed with code $status" >&2
+        exit $status
+    fi
+    echo "route_settle: round $round: settle changed the layout, routing once more"
+    env "$variable=route" FLOW_ROUTE_INPUT=settle "$here/route_step.sh" "$@" || exit $?
+done
+exit 0

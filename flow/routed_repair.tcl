@@ -332,7 +332,7 @@ proc mend_hold_endpoints {corners margin {limit 4}} {
 # placement like every other changed net.
 # With split_share above 0, a net's limit is also that share of its own routed
 # length, so that every net over its transition limit gets a repeater.
-proc repeat_long_routes {max_length buffer_cell report {split_share 0}} {
+proc repeat_long_routes {max_length buffer_cell report {split_share 0} {skip {}}} {
     report_check_types -max_slew -violators > $report
     set nets [dict create]
     set file [open $report]
@@ -356,6 +356,9 @@ proc repeat_long_routes {max_length buffer_cell report {split_share 0}} {
     set frozen 0
     set unread 0
     dict for {name net} $nets {
+        if {[$net getName] in $skip} {
+            continue
+        }
         if {[$net isDoNotTouch] || [$net getSigType] ni {SIGNAL RESET SCAN}} {
             incr frozen
             continue
@@ -381,6 +384,211 @@ proc repeat_long_routes {max_length buffer_cell report {split_share 0}} {
     puts "flow: [dict size $nets] nets over their transition limit: $repeated repeated with $added buffers along\
         their routes, $frozen frozen, $unread unread, the rest left to repair_design"
     return $added
+}
+
+# Find the short nets that the router took far round
+# Run rel2's detailed route took the SRAM output tmpl_read_data[89] (pins 22.7 um
+# apart, the capture register beside the macro's top edge) 456 um along the edge
+# and back, because its global route found no room in the gcells above the pin;
+# the pin then drove 90.4 fF against the SDC's 27.56 fF at sign-off. repair_design
+# plans on a Steiner tree and sees no miss on such a net, and a repeater along the
+# detour would leave the pin on half of it. A net over its transition or
+# capacitance limit on its own route whose pins span at most max_span um and whose
+# routed wire is more than ratio times that span and 100 um longer is listed here.
+proc find_detours {report max_span ratio} {
+    report_check_types -max_slew -max_capacitance -violators > $report
+    set names {}
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        # A bus pin of the SRAM matches only without escaped brackets
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {[llength $pin] == 0} {
+            set pin [get_pins -quiet $name]
+        }
+        if {[llength $pin] == 0} {
+            error "flow: $report names $name, which is no pin"
+        }
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {[$net getName] ni $names} {
+            lappend names [$net getName]
+        }
+    }
+    close $file
+
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set detours {}
+    foreach name $names {
+        set net [[ord::get_db_block] findNet $name]
+        if {[$net getSigType] ni {SIGNAL RESET SCAN} || [$net getWire] eq "NULL" || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        set span [net_pin_span $net]
+        set routed 0
+        foreach segment [lindex [route_segments [$net getWire]] 0] {
+            lassign $segment x1 y1 x2 y2
+            incr routed [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+        }
+        set span_um [expr {$span / double($dbu)}]
+        set routed_um [expr {$routed / double($dbu)}]
+        if {$span_um <= $max_span && $routed_um > $ratio * $span_um && $routed_um > $span_um + 100} {
+            puts [format "flow: %s is routed %.1f um for pins %.1f um apart" $name $routed_um $span_um]
+            lappend detours $name
+        }
+    }
+    puts "flow: [llength $names] nets over their limits on their routes, [llength $detours] of them detoured"
+    return $detours
+}
+
+# Half perimeter of the box round a net's pins, in database units
+proc net_pin_span {net} {
+    set box [net_pin_box $net]
+    lassign $box x1 y1 x2 y2
+    return [expr {$x2 - $x1 + $y2 - $y1}]
+}
+
+proc net_pin_box {net} {
+    set x1 {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        if {$x1 eq {}} {
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x1 y1 x2 y2
+            continue
+        }
+        set x1 [expr {min($x1, [$box xMin])}]
+        set y1 [expr {min($y1, [$box yMin])}]
+        set x2 [expr {max($x2, [$box xMax])}]
+        set y2 [expr {max($y2, [$box yMax])}]
+    }
+    return [list $x1 $y1 $x2 $y2]
+}
+
+# Guide a net within the box round its pins
+# The net's guides are replaced by one guide on every layer from li1 to met4
+# over the box round its pins widened by two gcells, so that the detailed router
+# joins it within that box. Returns 0 and leaves the guides when the pins' own
+# box reaches more than 5 um into an SRAM, round which the route has to go. The
+# SRAM's own pins reach 1.06 um into it from its edge.
+proc box_guides {net} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set grid [[$block getGCellGrid] getGridX]
+    set margin [expr {2 * ([lindex $grid 2] - [lindex $grid 1])}]
+    set depth [expr {5 * [$block getDbUnitsPerMicron]}]
+    lassign [net_pin_box $net] x1 y1 x2 y2
+    foreach macro [sram_boxes] {
+        lassign $macro left bottom right top
+        if {$x1 < $right - $depth && $x2 > $left + $depth && $y1 < $top - $depth && $y2 > $bottom + $depth} {
+            return 0
+        }
+    }
+    set die [$block getDieArea]
+    set x1 [expr {max([$die xMin], $x1 - $margin)}]
+    set y1 [expr {max([$die yMin], $y1 - $margin)}]
+    set x2 [expr {min([$die xMax], $x2 + $margin)}]
+    set y2 [expr {min([$die yMax], $y2 + $margin)}]
+    foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+    }
+    set layers [lmap name {li1 met1 met2 met3 met4} {$tech findLayer $name}]
+    for {set level 0} {$level < [llength $layers]} {incr level} {
+        set layer [lindex $layers $level]
+        set via_layer [lindex $layers [expr {min($level + 1, [llength $layers] - 1)}]]
+        odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
+    }
+    return 1
+}
+
+# Boxes of the SRAMs, found once
+proc sram_boxes {} {
+    if {![info exists ::sram_box_list]} {
+        set ::sram_box_list {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] getName] eq $::sram_master} {
+                set box [$inst getBBox]
+                lappend ::sram_box_list [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        if {[llength $::sram_box_list] != 7} {
+            error "flow: expected 7 instances of $::sram_master, found [llength $::sram_box_list]"
+        }
+    }
+    return $::sram_box_list
+}
+
+# Length that a net's guides lay out, in database units
+# Each guide is a strip of gcells on one layer; its length is taken from the
+# centre of its first gcell to the centre of its last.
+proc guide_length {net gcell} {
+    set length 0
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        incr length [expr {max(0, max([$box dx], [$box dy]) - $gcell)}]
+    }
+    return $length
+}
+
+# Route detoured nets again inside the box round their pins
+# Each listed net that still has its wire loses it and is guided within the box
+# round its pins (box_guides). Called after the incremental global route has
+# stored its guides, so that it cannot replace them. Returns the nets freed.
+proc reroute_detours {names} {
+    set block [ord::get_db_block]
+    set freed 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+            continue
+        }
+        if {![box_guides $net]} {
+            puts "flow: $name reaches into an SRAM and keeps its route"
+            continue
+        }
+        odb::dbWire_destroy [$net getWire]
+        incr freed
+    }
+    puts "flow: freed $freed detoured nets for a route within the box round their pins"
+    return $freed
+}
+
+# Guide the detours of an incremental global route within their pins' box
+# On a routed block the incremental global route finds most gcells full and
+# takes new nets far round: on run rel2's ECO it guided 34 of the 1,441 nets
+# that the settle step changed along more than three times their pins' span and
+# 100 um more. Sign-off found 243 pins over 1.0 ns there, the worst (6.08 ns at
+# ss) on one of them, net11977, whose pins lie 568 um apart and whose guides run
+# 5.13 mm and its wire 4.60 mm. Such a net is guided within the box round its
+# pins instead, and the detailed router, which sees the real tracks, finds its
+# way there.
+proc box_detoured_guides {names} {
+    set block [ord::get_db_block]
+    set grid [[$block getGCellGrid] getGridX]
+    set gcell [expr {[lindex $grid 2] - [lindex $grid 1]}]
+    set dbu [$block getDbUnitsPerMicron]
+    set boxed 0
+    set kept 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ni {SIGNAL RESET SCAN}} {
+            continue
+        }
+        if {[llength [$net getBTerms]] > 0 || [llength [$net getGuides]] == 0} {
+            continue
+        }
+        set span [net_pin_span $net]
+        if {[guide_length $net $gcell] <= 3 * $span + 100 * $dbu} {
+            continue
+        }
+        if {[box_guides $net]} {
+            incr boxed
+        } else {
+            incr kept
+        }
+    }
+    puts "flow: guided $boxed detoured nets within their pins' box, $kept detours round an SRAM kept"
+    return $boxed
 }
 
 # Read a routed wire as segments, and the points where vias and paths start
@@ -782,6 +990,7 @@ proc check_frozen {placed frozen} {
 proc end_incremental_route {pins_before report} {
     set block [ord::get_db_block]
     set rerouted 0
+    set rerouted_names {}
     dict for {name pins} [net_pins] {
         if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
             continue
@@ -791,9 +1000,11 @@ proc end_incremental_route {pins_before report} {
             odb::dbWire_destroy $wire
         }
         incr rerouted
+        lappend rerouted_names $name
     }
     global_route -end_incremental -congestion_iterations 5 -allow_congestion -congestion_report_file $report
     puts "flow: $rerouted nets rerouted"
+    box_detoured_guides $rerouted_names
 }
 
 # Route in detail, freeing pins without access
@@ -1096,7 +1307,8 @@ proc settle_routed {name odb sdc corners setup_margin hold_margin slew_margin se
     start_incremental_route
     est::set_parasitics_src placement
 
-    repeat_long_routes 1000 sky130_fd_sc_hd__buf_12 $::stage_dir/${name}_settle_slew.rpt
+    set detours [find_detours $::stage_dir/${name}_settle_detours.rpt 100 3]
+    repeat_long_routes 1000 sky130_fd_sc_hd__buf_12 $::stage_dir/${name}_settle_slew.rpt 0 $detours
     repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 
     # Repeat the nets that repair_design leaves over their limit
@@ -1105,7 +1317,7 @@ proc settle_routed {name odb sdc corners setup_margin hold_margin slew_margin se
     # left g_lane[2].u_lane/u_solve/_00156_ (an o21ai_4, the largest size, with 8
     # antenna diodes) at 1.52 ns against 1.5 ns. Each net still over its limit on
     # its own route gets a repeater where half of its routed wire lies behind.
-    repeat_long_routes 1000 sky130_fd_sc_hd__buf_12 $::stage_dir/${name}_settle_slew_left.rpt 0.5
+    repeat_long_routes 1000 sky130_fd_sc_hd__buf_12 $::stage_dir/${name}_settle_slew_left.rpt 0.5 $detours
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns 20 -max_passes 200 \
         -max_buffer_percent 1 {*}$setup_args
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
@@ -1117,7 +1329,7 @@ proc settle_routed {name odb sdc corners setup_margin hold_margin slew_margin se
     foreach change {added resized moved removed} {
         incr changed [llength [dict get $changes $change]]
     }
-    if {$changed == 0} {
+    if {$changed == 0 && [llength $detours] == 0} {
         puts "flow: the routed result of $name needs no change on its own extraction"
         return 0
     }
@@ -1125,6 +1337,7 @@ proc settle_routed {name odb sdc corners setup_margin hold_margin slew_margin se
     unpad_tie_cells $padded
     check_frozen $placed $frozen
     end_incremental_route $pins_before $::stage_dir/${name}_settle_congestion.rpt
+    reroute_detours $detours
     report_repair_timing settle_after $corners
     thaw_clock
     write_db $::stage_dir/${name}_settle.odb

@@ -536,6 +536,22 @@ placement or global-route parasitics. Area counts cells, taps and SRAMs. Figures
      -
      - 0 router violations, 0 antenna nets
      - 12 pins over 1.0 ns at ss (worst 1.071 ns); 388 of 210,001 touched (0.18%), longest move 8.70 um
+   * - detour trial 1 on rel2's postroute.odb (SRAM outputs routed again in their pins' box, 4 threads), detours.rst
+     - detailed route of the two nets, extracted at ss
+     -
+     -
+     -
+     -
+     - 0 router violations, 0 antenna nets
+     - tmpl_read_data[89] 456 to 23 um, [64] 355 to 21 um; neither SRAM pin over its limit
+   * - detour trial 2: rel2's ECO from eco_shift.odb, detour guides and two settle rounds (4 threads), detours.rst
+     - ECO layout, sign-off's timing checks only (-j 6)
+     - +0.074
+     -
+     - met with 60 ps (+0.012)
+     -
+     - 0 router violations
+     - 7 pins over 1.0 ns at ss (worst 1.051 ns); 424 of 210,466 touched (0.20%), longest move 7.78 um
    * - ECO on r3's post-route database (flow 77fa95d, 3 threads), eco_r3.rst
      - ECO layout, sign-off stopped for memory
      - -0.779 (report)
