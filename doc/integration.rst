@@ -21,7 +21,8 @@ parasitics and one for each corner and mode's timing model. It then reads the vi
 Checks on the views). Views for a release should be built with ``HANDOFF_SPEF_DIR`` set to the ``parasitics``
 folder of the sign-off run on the same database, so that they carry the extraction on which the block was signed
 off. On run r8's database (commit a2301cc) and two threads the target took 8 minutes with sign-off's parasitics and
-11 minutes with its own extraction, in at most 2.3 GB.
+11 minutes with its own extraction, in at most 2.3 GB; on run rel3's base (commit c2c3bbc) it took 545 s with
+sign-off's parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -111,6 +112,11 @@ This serves early views, but it does not equal sign-off's extraction:
      - -0.047
      - +0.302
 
+With sign-off's parasitics of run rel3's base, the model sessions read setup +0.077 ns and hold +0.322 ns at ss,
++2.532 and +0.076 ns at tt and +3.545 and +0.017 ns at ff in ``func`` mode, and setup +8.979, +10.682 and
++11.305 ns in ``shift`` mode with the same hold figures; sign-off of rel3 reports +0.077 ns setup and +0.029 ns hold
+over every corner and mode. The comparison of both sources of parasitics below was made on run r8 only.
+
 Read with ``toa_engine.v`` and sign-off's ss parasitics in a fresh session, ``toa_engine_func.sdc`` of run r8 gives
 the first row's figures at ss (-0.107 ns setup, +0.267 ns hold), and ``toa_engine_shift.sdc`` gives +9.139 ns and
 +0.267 ns. Sign-off of run r8 reports -0.188 ns and +0.285 ns in ``func`` mode and +9.139 ns and +0.285 ns in
@@ -138,7 +144,8 @@ Pins
 Signal pins sit on three edges, four routing tracks apart, with bit 0 of every bus at the lowest coordinate. Pins on
 the west and east edges are met3 rectangles of 0.8 x 0.3 um, and those on the south edge are met2 rectangles of
 0.14 x 0.485 um. The north edge has no signal pin. Positions are from run r8's database, read by the hand-off stage,
-and equal those of run r1.
+and equal those of run r1. Run rel3's hand-off found the same counts per edge (103 west, 66 east, 40 south, 0 north),
+and its check matched all 211 pins of the abstract to rel3's database.
 
 .. list-table::
    :header-rows: 1
@@ -310,13 +317,13 @@ up to the strap ends must fit in the chip's own budget less the block's share.
 
    * - figure
      - specification
-     - run r7
+     - run rel3 (base)
    * - power at ss (SRAMs, clock)
      -
-     - 179.9 mW (52.9 mW, 41.0 mW)
+     - 180.6 mW (52.9 mW, 42.2 mW)
    * - static drop per rail at ss, fed at both strap ends
      - at most 3% (48 mV)
-     - 0.55% (8.83 mV)
+     - VDD 0.58% (9.31 mV), VSS 0.57% (9.15 mV)
 
 Clocks
 ------
@@ -328,13 +335,13 @@ synchronized inside the block, so the chip needs no timing relation between them
 The port budgets count from the mean clock arrival at the block's registers, not from the ``clk`` pin. In
 ``toa_engine_func.sdc`` each input and output delay therefore names a reference register, the one whose clock
 arrival lies nearest the mean. Balance the detector's and the host interface's clocks against that mean arrival. The
-specification sets the targets below. Run r8's tree keeps its port registers within the window but misses the
-insertion by 0.26 ns and the skew by 0.08 ns. Arrivals and model arcs are taken with an ideal edge at the clock pin,
+specification sets the targets below. Run rel3's tree keeps its port registers within the window and its skew
+within 0.7 ns, and misses the insertion by 0.04 ns. Arrivals and model arcs are taken with an ideal edge at the clock pin,
 as the models see it. Insertion and skew come from the clock check of ``make checks``, which drives the clock pin
 with the SDC's ``buf_4`` and counts every register and SRAM clock pin. The port registers' offsets come from
 sign-off's clock check.
 
-.. list-table:: Clock insertion of run r8, sign-off's extraction
+.. list-table:: Clock insertion of run rel3's base, sign-off's extraction
    :header-rows: 1
    :widths: 34 18 16 16 16
 
@@ -345,34 +352,34 @@ sign-off's clock check.
      - ff
    * - mean register arrival of ``clk`` (ns)
      -
-     - 2.920
-     - 1.702
-     - 1.161
+     - 2.906
+     - 1.696
+     - 1.162
    * - earliest and latest arrival of ``clk`` in the model (ns)
      -
-     - 2.56 and 3.35
-     - 1.49 and 1.96
-     - 1.00 and 1.33
+     - 2.47 and 3.14
+     - 1.44 and 1.86
+     - 0.98 and 1.27
    * - insertion and skew of ``clk``, SRAM clock pins included (ns)
      - at most 3.5 and 0.7 at ss
-     - 3.764 and 0.779
+     - 3.540 and 0.654
      -
      -
    * - port registers of ``clk`` from the mean (ns)
      - at most 0.5
-     - 0.291
-     - 0.173
-     - 0.131
+     - 0.409
+     - 0.232
+     - 0.162
    * - mean register arrival of ``ring_clk`` (ns)
      -
-     - 1.024
-     - 0.590
-     - 0.397
+     - 1.062
+     - 0.610
+     - 0.409
 
 The models give the earliest and latest arrival as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on
-``clk`` and ``ring_clk``. At the ports, run r8's models read as follows.
+``clk`` and ``ring_clk``. At the ports, run rel3's base models read as follows.
 
-.. list-table:: Port arcs of run r8's func models, from the ``clk`` pin
+.. list-table:: Port arcs of run rel3's base func models, from the ``clk`` pin
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -381,27 +388,31 @@ The models give the earliest and latest arrival as ``min_clock_tree_path`` and `
      - tt (ns)
      - ff (ns)
    * - setup at ``desc_data[0]``
-     - -1.87
-     - -1.15
-     - -0.81
+     - 0.78
+     - 0.66
+     - 0.49
    * - hold at ``desc_data[0]``
-     - 2.19
-     - 1.33
-     - 0.95
+     - 1.06
+     - 0.78
+     - 0.56
    * - clock to ``res_data[5]`` without load, latest
-     - 6.46
-     - 3.54
-     - 2.34
+     - 3.99
+     - 2.21
+     - 1.48
    * - clock to ``res_data[5]`` without load, earliest
-     - 5.99
-     - 3.38
-     - 2.23
+     - 3.78
+     - 2.16
+     - 1.46
 
 A negative setup value means that the data may arrive after the clock edge at the ``clk`` pin, because the
 capturing register sees that edge one insertion delay later. For the same reason the data must stay stable for the
 hold value after that edge, which the chip meets by balancing the detector's clock against the block's mean arrival
-rather than against the ``clk`` pin. Sign-off's own report of run r8, with the SDC's ``buf_4`` driving the clock
-pin, gives a mean arrival of 3.150 ns at ss.
+rather than against the ``clk`` pin. Sign-off's own report of run rel3, with the SDC's ``buf_4`` driving the clock
+pin, gives a mean arrival of 3.137 ns at ss.
+
+Run r8's models read -1.87 ns of setup and 2.19 ns of hold at ``desc_data[0]`` and 6.46 ns to ``res_data[5]`` at
+ss. Why these arcs changed between the two runs was not traced; the chip's timing is to be taken from the models
+of the revision that it uses, not from these rows.
 
 Port budgets
 ------------
@@ -538,11 +549,14 @@ The timing views, netlist, parasitics and GDS differ.
      - 1.0 ns
    * - instances touched
      -
-     - at most 4%; 0.15% in the trial on run r3 (316 of 209,102: 121 repeaters, 127 resized, 60 moved, 7 hold
-       buffers, 61 antenna diodes), largest move 9.62 um
+     - at most 4%; 0.21% in run rel3 (435 of 210,468: 6 hold buffers, 89 antenna diodes, 220 other cells added,
+       120 resized, 57 moved), largest move 7.78 um
    * - hold-buffer area
-     - 1,161 um2, 116 buffers, 0.06% of cell area (run r8)
-     - 70.1 um2, 7 buffers in the trial on run r3
+     - 1,201 um2, 120 buffers, 0.06% of cell area (run rel3)
+     - 60.1 um2, 6 buffers (run rel3)
+   * - sign-off of run rel3
+     - SIGNOFF OPEN: two SRAM data outputs over the SDC's capacitance limit
+     - SIGNOFF FAIL: 9 pins over 1.0 ns at ss on one net, the base's two SRAM outputs, two antenna nets on met3
    * - views
      - ``build/handoff/base/``
      - ``build/handoff/eco/``

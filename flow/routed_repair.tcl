@@ -1077,7 +1077,8 @@ proc route_step_input {input retry} {
 # diodes move. The router joins a diode to its net on whatever layer is free,
 # so a diode can miss the piece that breaks the rule: on run r7, net514 kept
 # 98 um of met1 at a D pin whose five diodes reached it only through met2. A net
-# that still fails after its diode round gets no further diode. Its guides on
+# that still fails after its diode round gets no further diode, unless it fails
+# only on a layer with no routing layer two above (below). Its guides on
 # the failing layer that run longer than three gcells move two layers up, their
 # end gcells keep the old layer and the via layer between, and its wire is
 # removed so that it is routed again from these guides.
@@ -1122,9 +1123,34 @@ proc repair_antenna_rounds {name rounds} {
         }
         set previous [dict keys $failing]
 
-        # Place diodes for the nets that fail for the first time
+        # Find the stuck nets that no lift can repair
+        # A guide is lifted two layers, so that it keeps its direction; a net that
+        # fails only on met3 has no routing layer two above (met5 carries the
+        # grid). Run rel3's ECO ended its antenna rounds with two such nets
+        # (net15767 and net15778, on met3) and sign-off failed on them. Such a
+        # net gets another diode round instead; repair_antennas places the diode
+        # beside the failing gate pin. Whether the router joins it below met3 is
+        # not checked here; sign-off's antenna check decides.
+        set unliftable {}
+        foreach net_name $stuck {
+            set liftable 0
+            foreach layer_name [dict keys [dict get $failing $net_name]] {
+                set layer [$tech findLayer $layer_name]
+                if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] + 2 <= $top_level} {
+                    set liftable 1
+                }
+            }
+            if {!$liftable} {
+                lappend unliftable $net_name
+            }
+        }
+
+        # Place diodes for the nets that fail for the first time or cannot be lifted
         set route_options {}
-        if {[dict size $failing] > [llength $stuck]} {
+        if {[dict size $failing] > [llength $stuck] || [llength $unliftable] > 0} {
+            if {[llength $unliftable] > 0} {
+                puts "flow: [llength $unliftable] stuck nets fail only where no lift reaches, another diode round: $unliftable"
+            }
             set locked {}
             foreach inst [$block getInsts] {
                 if {[$inst getPlacementStatus] eq "PLACED"} {

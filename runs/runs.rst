@@ -520,6 +520,38 @@ placement or global-route parasitics. Area counts cells, taps and SRAMs. Figures
      -
      - 0 router violations, antennas pass
      - 243 pins over 1.0 ns at ss (worst 6.08 ns); 1,042 of 210,466 touched (0.50%), longest move 9.62 um
+   * - rel3 (c2c3bbc, release run, uninterrupted; 12 threads, ECO 8), rel3.rst
+     - global route after two repair rounds
+     - -0.564
+     - -14.9
+     - +0.329 (ss), +0.038 (ff)
+     - small overflows of the repair rounds' incremental routes, cleared in detail
+     - not run
+     - tree stage 3.471 ns, 0.556 ns skew (as rel2)
+   * - same, sign-off on final.odb (-j 6 --record), rel3.rst
+     - final, extracted
+     - +0.077
+     - 0
+     - met in both modes at every corner (+0.029)
+     - 0
+     - DRC, routing, LVS and antennas pass; SIGNOFF OPEN (27 of 28)
+     - transitions met; 2 SRAM outputs over 27.56 fF; clock insertion 3.540 ns, skew 0.654 ns
+   * - same, ECO in make signoff (8 threads, settle at 10%), sign-off on eco.odb (-j 12 --record), rel3.rst
+     - ECO layout, extracted
+     - +0.066
+     -
+     - met with 60 ps (+0.012)
+     -
+     - DRC, routing, LVS pass; 2 antenna nets on met3; SIGNOFF FAIL
+     - 9 pins over 1.0 ns at ss (1.064 ns, one net); 435 of 210,468 touched (0.21%), longest move 7.78 um
+   * - clock trial on rel3's placement (67ab1c0's trunk, 3 threads), rel3.rst
+     - tree stage and global route
+     - -0.848 after global route
+     -
+     -
+     - 0
+     - not run
+     - tree stage 3.370 ns; global-route database 3.435 ns, skew 0.827 ns (placement parasitics); not adopted
    * - settle trial on rel1's postroute.odb (88a1ecf's scripts, 3 threads), settle.rst
      - post-route settle round, routed again
      - -0.005 (own extraction), -0.013 at sign-off (timing checks only)

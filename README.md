@@ -12,38 +12,31 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports, fields and regi
 
 ## Status
 
-The design is **not signed off**, and release 1.0 has not been declared: no run yet has been one uninterrupted
-`make signoff` from a clean checkout. The newest figures come from run rel2 ([runs/rel2.rst](runs/rel2.rst)), which
-started as the release run at commit a8528d5 (12 flow threads), stopped 52 minutes in on a global-route report that
-the router had not written, and was resumed in the same clone at 88a1ecf, with later scripts pulled in during the
-run (133fb37 for the post-route stage; 28911fc for the ECO). Run rel1 ([runs/rel1.rst](runs/rel1.rst), ff8555e
-resumed at 6cb2e71) is the one before it.
+**Release 1.0** is declared at commit c2c3bbc, from run rel3 ([runs/rel3.rst](runs/rel3.rst)): one uninterrupted
+`make signoff` from a clean checkout (07:17 to 13:12 UTC on 2026-12-26; 12 threads for the base's stages, 8 for
+the ECO's, sign-off at 6 and 12 cores), which built both revisions to GDS and ran sign-off on both and the
+project's own checks. **Neither revision is signed off**: sign-off gives SIGNOFF OPEN for the base and SIGNOFF FAIL for the
+ECO, and `signoff run --release` was not run, since both have open items.
 
-On rel2's base revision sign-off passes 25 checks, among them setup (+0.077 ns at ss; rel1 -0.013 ns), hold
-(+0.029 ns), DRC (the npc.2 marker of rel1 is gone: `and2_0` is now padded like `conb_1`), LVS, routing, antennas,
-the RTL comparison, equivalence, the gate-level runs, power (180.6 mW) and IR drop. Its verdict is FAIL: the slack
-and DRC items fail only because their rows in [signoff/pending](signoff/pending) had nothing left to hold (the rows
-are now removed), and electrical is open on one net at 1.524 ns against 1.5 ns (10 pins: an `o21ai_4` with eight
-antenna diodes, which `repair_design` leaves alone) and on two SRAM data outputs over the SDC's 27.56 fF (90.4 and
-64.0 fF), whose nets the router took 456 um and 355 um round to capture registers 14 um away. The clock's insertion
-on sign-off's extraction is the item still open in the clock class: rel2 reads 3.541 ns against 3.5 ns with 0.666 ns
-of skew (`scripts/check_clock.tcl`; rel1 3.527 and 0.641 ns), with the same tree as rel1 (3.471 ns and 0.556 ns at
-the tree stage). A tree with four inverters at the
-trunk's last stage (commit 67ab1c0, branch `clock-trunk-four`) read 85 ps less at a first global route and has not
-been routed in detail.
+- Base revision (`final.odb`): 27 of 28 sign-off checks pass, among them setup (+0.077 ns at ss), hold (+0.029 ns),
+  DRC, LVS, routing, antennas, the RTL comparison, equivalence, the gate-level runs, power (180.6 mW) and IR drop
+  (0.58%). Electrical is open on two data outputs of `u_tmpl_mem_1` (90.4 and 64.0 fF against the SDC's 27.56 fF),
+  whose nets the router took 456 and 355 um round for pins 25 um apart. Of the project's own checks, the clock
+  check fails on insertion: 3.540 ns against 3.5 ns, skew 0.654 ns (met).
+- ECO revision (`eco.odb`): 435 of 210,468 instances touched (0.21%), longest move 7.78 um, 6 hold buffers (60.1 um2);
+  setup (+0.066 ns) and hold with 60 ps are met. Open: 9 pins over the 1.0 ns bar at ss (1.064 ns, one net whose
+  `buf_2` driver finds no site for a larger size within the ECO's move limit, so its resize is undone), the base's
+  two SRAM outputs, and two nets over an antenna rule on met3, which the antenna rounds could not lift. Sign-off
+  passes 26 checks, DRC and LVS among them; it fails antennas on those two nets, and slack only on its pending row,
+  which had nothing left to hold (the row is now removed).
 
-rel1's transition and ECO setup misses came from repair steps that timed the nets they changed on placement
-estimates and never timed their routed result. A settle step now extracts each routed repair, times it on its own
-routes and repairs once more ([runs/settle.rst](runs/settle.rst)): tried on rel1's databases it cleared the base's
-45 slew pins and took the ECO from -0.517 ns and 64 pins over 1.0 ns to -0.008 ns and 12 pins (timing checks of
-sign-off only).
-
-rel2's ECO revision (stages at 28911fc, run outside make) touched 1,042 of 210,466 instances (0.50%), moved no cell more
-than 9.62 um and added 2 hold buffers (20.0 um2); `scripts/check_eco.tcl` passes. Only sign-off's timing checks
-were run on it: setup is met (+0.006 ns), hold with 60 ps misses by 9.5 ps at ff on four scan paths, and 243 pins are
-over the 1.0 ns bar at ss (worst 6.08 ns), after a settle repair at a 20% margin changed 645 cells and routed them
-again untimed; rel1's ECO with the settle step at 10% read 12 pins (runs/settle.rst), and the margin is back at 10%.
-`make handoff` was not run on rel2; [doc/integration.rst](doc/integration.rst) gives run r8's figures.
+Since the release: commit 5e06773 routes short detoured nets again within their pins' box, guides the incremental
+global route's detours the same way and adds a second settle round; tried on rel2's databases it routed the two
+SRAM outputs at 23 and 21 um and took rel2's ECO from 243 pins over 1.0 ns and a hold miss to 7 pins at 1.051 ns
+with hold met ([runs/detours.rst](runs/detours.rst)). A further change gives nets that fail an antenna rule only on
+met3 another diode round; tried on rel3's ECO it inserted 22 diodes and left no violation on the flow's antenna
+check. Neither change has been through a release run, and the ECO's net10038 has no repair yet. A tree with four inverters on the trunk's last
+stage was tried on rel3's placement and not adopted (runs/rel3.rst).
 
 Since r1 the flow and RTL have changed at each cause. Synthesis keeps register names, so that the synthesized
 netlist passes the RTL comparison. The residual unit and the lanes register their selects, clock-gate enables and
@@ -55,8 +48,7 @@ The post-route stage and the ECO then time their routed results on the kit's ext
 they miss (the settle step). A route that the router stops (DRT-1231) starts again in a new session; rel2's
 post-route and ECO routes did so and converged. `conb_1` and `and2_0` get a site of padding at every legalization,
 which `scripts/npc_pairs.py` checks against the kit's cell layouts. `make checks` and `make checks-eco` run the
-project's own scripts; on rel2 every base check passed but the clock check, which fails on the insertion above
-(3.541 ns). Every open item
+project's own scripts; on rel3 every check of both revisions passed but the clock check, which fails on the insertion above (3.540 ns; the ECO keeps the tree, 3.540 ns and 0.656 ns). Every open item
 stands in [signoff/pending](signoff/pending) with its figure. Figures on the SRAM rest on its typical-only timing
 view and are estimates.
 
@@ -68,40 +60,38 @@ the same for the fit lane's shared multiplier operand selects, and 3bcf84e regis
 the solve start and the model multiplier's selects from their next-state terms (assertions, an induction proof and a
 cycle-exact comparison show them equal to the old signals).
 
-![Final layout of run rel2: the SRAM rows along the south and north edges, signal and clock wires between them](runs/rel2_routed.png)
+![Final layout of run rel3's base: the SRAM rows along the south and north edges, signal and clock wires between them](runs/rel3_routed.png)
 
-The table gives each target of the specification with the base revision's figures from run rel2 (layout at
-88a1ecf, post-route stage at 133fb37; `signoff run -j 6 --record` on `final.odb`; runs/rel2.rst) and the ECO
-revision's from rel2's ECO where sign-off's checks were run on it (ECO stages at 28911fc, run outside make with the
-Makefile's commands; `signoff run --only slack,electrical,parasitics,corners,frozen,goals,equiv,antenna`), else from run rel1 (ff8555e resumed at 6cb2e71;
-runs/rel1.rst), as each cell says. Neither revision is signed off.
+The table gives each target of the specification with both revisions' figures from run rel3 (commit c2c3bbc,
+`make signoff`: `signoff run -j 6 --record` on `final.odb` and `signoff run -j 12 --record` on `eco.odb`, then
+`make checks` and `make checks-eco`; runs/rel3.rst). Neither revision is signed off.
 
-| target (specification) | base (rel2) | ECO | status | run |
+| target (specification) | base (rel3) | ECO (rel3) | status | run |
 |---|---|---|---|---|
-| throughput, at most 400 cycles a reply | 397 (`bench_cycles_per_reply`) | same RTL | met | rel2 sign-off |
-| testbench, twelve runs from the specification | 16 of 16 items | same RTL; 16 of 16 in rel1 | met | rel2 sign-off, rel1 ECO sign-off |
-| coverage, 90% of lines and of branches | passes (1 of 877 points left out, with its reason) | passes (rel1) | met | same |
-| mutants, 85% of 30 and 70% of 20 | passes, two survivors explained below | passes (rel1) | met | same |
-| gate-level runs on the synthesized and final netlists | 24 of 24 | 24 of 24 (rel1) | met | same |
-| equivalence, synthesized against final netlist | 6 of 6 | 6 of 6 (rel2), and ECO against base | met | rel2 sign-offs |
-| equivalence, RTL against final netlist | passes | passes (rel1) | met | rel2 sign-off, rel1 ECO sign-off |
-| four-state run, no unknown control output after reset | passes on the RTL through a Yosys `read_slang` conversion (13,900 samples, 0 failures) | same RTL | met | rel2, `scripts/xprop.py` |
-| scan shift through every chain of the final netlist | passes (nine chains, 3,608 shift cycles) | not run | met | rel2, `scripts/scan_shift.py` |
-| size, at most 525,000 logic cells (plan about 175,000) | 173,517 | 173,517 | met | rel2 |
-| starting utilization 46% | 46.8% | placement passes (rel1) | met | rel2, `scripts/check_placement.tcl` |
-| constraints (`sdc`, `constrained`, `exceptions`) | pass | pass (rel1) | met | rel2 sign-off, rel1 ECO sign-off |
-| setup at ss, 12.195 ns, 0.37 ns, 5% OCV (extracted) | +0.077 ns (rel1 -0.013 ns) | +0.006 ns (rel1 -0.517 ns) | met (base), met (ECO, timing checks only) | rel2 sign-offs |
-| hold at every corner (extracted; ECO with 60 ps uncertainty) | met in both modes at every corner (worst +0.029 ns), shift removal included | missed by 9.5 ps at ff with 60 ps, 4 endpoints on scan paths, both modes (rel1 met) | met (base), missed (ECO) | same |
-| maximum transition 1.5 ns (ECO 1.0 ns) and capacitance, extracted | 10 pins of one net at 1.524 ns at ss; 2 SRAM data outputs over the SDC's 27.56 fF (90.4 and 64.0 fF) and that net's driver (140.4 fF, limit 137.3) | 243 pins over 1.0 ns at ss (worst 6.08 ns), 78 at tt, 43 at ff; 6 pins over capacitance at ss (rel1 64 pins at up to 2.72 ns) | missed | same |
-| clock insertion at most 3.5 ns, skew at most 0.7 ns (extracted, ss) | 3.541 ns (mean 3.310), skew 0.666 ns | not run on rel2 (tree frozen; rel1 3.540 ns, skew 0.644 ns) | missed (insertion) | rel2, `scripts/check_clock.tcl` |
-| clock slew at tt at most 150 ps, port-register skew | pass | pass (rel1) | met | rel2 sign-off, rel1 ECO sign-off |
-| hold buffers under 8% of cell area | 0.06% in `final.odb` (120 buffers, 1,201 um2) | 2 ECO hold buffers, 20.0 um2 | met | rel2, `scripts/check_hold_area.tcl` and `scripts/check_eco.tcl` |
-| ECO: at most 4% of instances touched, moves of at most 10 um | | 1,042 of 210,466 (0.50%), largest move 9.62 um (sign-off's frozen table passes and counts 1,079 cells touched) | met | rel2, `scripts/check_eco.tcl` |
-| global route without overflow | 0 after the first route; 7 and 8 after the two repair rounds' incremental routes, cleared by the detailed router | | met | rel2 |
-| routing (no marker, open or short), LVS | pass | pass (rel1) | met | rel2 sign-off, rel1 ECO sign-off |
-| antennas | pass | pass (rel2) | met | rel2 sign-offs |
-| DRC | pass (density not checked) | not run on rel2's ECO (rel1's ECO: the base's npc.2 marker) | met (base) | rel2 sign-off |
-| power and static IR drop within 3% per rail | power passes (180.6 mW); drop 0.58% (9.31 mV) | power and IR drop pass (rel1) | met | rel2 sign-off, rel1 ECO sign-off |
+| throughput, at most 400 cycles a reply | 397 (`bench_cycles_per_reply`) | same RTL | met | rel3 sign-off |
+| testbench, twelve runs from the specification | 16 of 16 items | 16 of 16 items | met | rel3 sign-offs |
+| coverage, 90% of lines and of branches | passes (1 of 877 points left out, with its reason) | passes | met | same |
+| mutants, 85% of 30 and 70% of 20 | passes, two survivors explained below | passes | met | same |
+| gate-level runs on the synthesized and final netlists | 24 of 24 | 24 of 24 | met | same |
+| equivalence, synthesized against final netlist | 6 of 6 | 6 of 6, and ECO against base | met | same |
+| equivalence, RTL against final netlist | passes | passes | met | same |
+| four-state run, no unknown control output after reset | passes on the RTL through a Yosys `read_slang` conversion (13,900 samples, 0 failures) | same RTL | met | rel3, `scripts/xprop.py` |
+| scan shift through every chain of the final netlist | passes (nine chains, 3,608 shift cycles) | not run | met | rel3, `scripts/scan_shift.py` |
+| size, at most 525,000 logic cells (plan about 175,000) | 173,520 (buffers and ties aside) | 173,520 | met | rel3 sign-offs |
+| starting utilization 46% | 46.8%, placement check passes | placement passes | met | rel3, `scripts/check_placement.tcl` |
+| constraints (`sdc`, `constrained`, `exceptions`) | pass | pass | met | rel3 sign-offs |
+| setup at ss, 12.195 ns, 0.37 ns, 5% OCV (extracted) | +0.077 ns | +0.066 ns | met | rel3 sign-offs |
+| hold at every corner (extracted; ECO with 60 ps uncertainty) | met in both modes at every corner (+0.029 ns), shift removal included | met in both modes at every corner (+0.012 ns) | met | same |
+| maximum transition 1.5 ns (ECO 1.0 ns) and capacitance, extracted | transition met; 2 SRAM data outputs over the SDC's 27.56 fF (90.4 and 64.0 fF at ss) | 9 pins at up to 1.064 ns at ss (one net), none at tt and ff; the base's 2 SRAM outputs (90.4 and 70.6 fF) | missed | same |
+| clock insertion at most 3.5 ns, skew at most 0.7 ns (extracted, ss) | 3.540 ns (mean 3.313), skew 0.654 ns | the tree is frozen: 3.540 ns, skew 0.656 ns | missed (insertion) | rel3, `scripts/check_clock.tcl` |
+| clock slew at tt at most 150 ps, port-register skew | pass (118.5 ps; 0.409 ns at ss) | pass | met | rel3 sign-offs |
+| hold buffers under 8% of cell area | 0.06% in `final.odb` (120 buffers, 1,201 um2) | 6 ECO hold buffers, 60.1 um2 | met | rel3, `scripts/check_hold_area.tcl` and `scripts/check_eco.tcl` |
+| ECO: at most 4% of instances touched, moves of at most 10 um | | 435 of 210,468 (0.21%), largest move 7.78 um; sign-off's frozen table passes | met | rel3, `scripts/check_eco.tcl` |
+| global route without overflow | 0 after the first route; the repair rounds' small overflows cleared by the detailed router | | met | rel3 |
+| routing (no marker, open or short), LVS | pass | pass | met | rel3 sign-offs |
+| antennas | pass | 2 nets over on met3 (ratio 7,270 and 5,850 against 4,687) | missed (ECO) | rel3 sign-offs |
+| DRC | pass (density not checked) | pass (density not checked) | met | rel3 sign-offs |
+| power and static IR drop within 3% per rail | power passes (180.6 mW); drop 0.58% (9.31 mV) | power passes (180.7 mW); drop 0.58% (9.32 mV) | met | rel3 sign-offs |
 
 The mutant draw of sign-off leaves two survivors (runs r1, r5 and r7). The ring request that is never reset is the one that the commit message of
 9039a08 explains (it differs only for a ring reset within one clk period of the request). The other inverts bit 4
