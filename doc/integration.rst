@@ -21,8 +21,10 @@ parasitics and one for each corner and mode's timing model. It then reads the vi
 Checks on the views). Views for a release should be built with ``HANDOFF_SPEF_DIR`` set to the ``parasitics``
 folder of the sign-off run on the same database, so that they carry the extraction on which the block was signed
 off. On run r8's database (commit a2301cc) and two threads the target took 8 minutes with sign-off's parasitics and
-11 minutes with its own extraction, in at most 2.3 GB; on run rel3's base (commit c2c3bbc) it took 545 s with
-sign-off's parasitics.
+11 minutes with its own extraction, in at most 2.3 GB; on run rel3 (commit c2c3bbc) it took 545 s for the base and
+507 s for the ECO revision with each sign-off's parasitics, and every view passed its checks. The ECO's model
+sessions read setup +0.066 ns at ss and hold +0.299, +0.062 and +0.001 ns at ss, tt and ff in ``func`` mode, with
+its 60 ps of hold uncertainty.
 
 .. list-table::
    :header-rows: 1
