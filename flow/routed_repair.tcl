@@ -908,12 +908,91 @@ proc legalize_changed {placed frozen} {
                 $reach_y um up or down, size and place restored"
         }
     }
+    lappend added {*}[repeat_restored_nets $restored $placed $added]
     foreach inst [concat $unchanged $resized $added] {
         $inst setPlacementStatus PLACED
     }
     puts "flow: legalized [llength $added] new and [expr {[llength $resized] - [llength $restored]}] resized cells"
     check_placement -verbose
     check_row_orientation [concat $resized $added]
+}
+
+# Repeat the long nets of cells whose resize was undone
+# On run rel3's ECO, repair_design sized up gain10048, a buf_2 driving 7 pins over
+# 537 um of routed wire (pins 419 um apart), and the cell found no site within
+# 7 um and a row; legalize_changed put its old size back in the functional step
+# and in the settle step, and sign-off found 9 pins at 1.064 ns at ss against the
+# ECO's 1.0 ns (runs/rel3.rst). A new cell may go to any free site, so such a net
+# gets a repeater where half of its routed wire lies behind, as the settle step
+# does for nets that repair_design leaves over their limit. Only nets of at
+# least 200 um of routed wire are repeated: a shorter net gains too little from
+# a repeater to pay for a new cell. The new cells are legalized with every
+# other cell LOCKED, and returned.
+proc repeat_restored_nets {restored placed added} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set min_length [expr {200 * $dbu}]
+    set repeated 0
+    set count 0
+    foreach inst $restored {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getWire] eq "NULL"} {
+                continue
+            }
+            if {[$net isDoNotTouch] || [$net getSigType] ni {SIGNAL RESET SCAN}} {
+                continue
+            }
+            set routed 0
+            foreach segment [lindex [route_segments [$net getWire]] 0] {
+                lassign $segment x1 y1 x2 y2
+                incr routed [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+            }
+            if {$routed < $min_length} {
+                continue
+            }
+            set buffers [repeat_routed_net $net [expr {round($routed * 0.5)}] sky130_fd_sc_hd__buf_8 $dbu]
+            if {$buffers > 0} {
+                incr repeated
+                incr count $buffers
+                puts [format "flow: %s (%.0f um routed) of restored %s repeated with %d buffers" [$net getName] \
+                    [expr {double($routed) / $dbu}] [$inst getName] $buffers]
+            }
+        }
+    }
+    if {$count == 0} {
+        return {}
+    }
+    set known [dict create]
+    foreach inst $added {
+        dict set known [$inst getName] 1
+    }
+    set new {}
+    set others {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ni {PLACED LOCKED}} {
+            continue
+        }
+        if {![dict exists $placed $name] && ![dict exists $known $name]} {
+            lappend new $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            lappend others $inst
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    foreach inst $new {
+        $inst setPlacementStatus PLACED
+    }
+    detailed_placement
+    foreach inst $others {
+        $inst setPlacementStatus PLACED
+    }
+    foreach inst $new {
+        $inst setPlacementStatus LOCKED
+    }
+    puts "flow: $repeated nets of restored cells repeated with $count buffers, legalized"
+    return $new
 }
 
 # Check that each cell lies in its row's orientation
