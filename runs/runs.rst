@@ -592,3 +592,19 @@ placement or global-route parasitics. Area counts cells, taps and SRAMs. Figures
      -
      - 0 router violations, LVS passes
      - 316 of 209,102 instances touched (0.15%)
+   * - trial t5: rel3's ECO from eco_shift.odb with repeaters on the nets of restored cells (8990025, 3 threads), restored_nets.rst
+     - ECO layout, sign-off's timing, electrical and antenna checks only (-j 3 and -j 2)
+     - +0.069
+     -
+     - met with 60 ps (+0.013)
+     -
+     - 0 router violations; sign-off's antenna check passes
+     - no pin over 1.0 ns, no capacitance miss; 399 of 210,468 touched (0.19%), longest move 7.78 um
+   * - clock probes on rel3's tree: sign-off's extraction of the trunk and a global route with met5 open to the clock (2 threads), clock_layers.rst
+     - global route, timed on its parasitics
+     - -1.389 before repair (met4 to met5) against -1.877
+     -
+     -
+     - 0
+     -
+     - latest clock pin 3.198 ns with the clock on met4 and met5 against 3.487 ns; not adopted, the requirements keep signals on met1 to met4
