@@ -22,9 +22,12 @@ Checks on the views). Views for a release should be built with ``HANDOFF_SPEF_DI
 folder of the sign-off run on the same database, so that they carry the extraction on which the block was signed
 off. On run r8's database (commit a2301cc) and two threads the target took 8 minutes with sign-off's parasitics and
 11 minutes with its own extraction, in at most 2.3 GB; on run rel3 (commit c2c3bbc) it took 545 s for the base and
-507 s for the ECO revision with each sign-off's parasitics, and every view passed its checks. The ECO's model
+507 s for the ECO revision with each sign-off's parasitics, and every view passed its checks. Run rel4 (commit
+27ada5d) built the base's views in 417 s; every view passed its checks, its log printed the same figures as rel3's,
+and its timing models differ from rel3's by at most 0.45 ps in any arc, so the base figures below hold for both runs. Run rel3's ECO model
 sessions read setup +0.066 ns at ss and hold +0.299, +0.062 and +0.001 ns at ss, tt and ff in ``func`` mode, with
-its 60 ps of hold uncertainty.
+its 60 ps of hold uncertainty; run rel4's ECO views took 423 s, passed every check, and their model sessions read
+setup +0.050 ns at ss and hold +0.309, +0.069 and +0.011 ns.
 
 .. list-table::
    :header-rows: 1
@@ -551,14 +554,18 @@ The timing views, netlist, parasitics and GDS differ.
      - 1.0 ns
    * - instances touched
      -
-     - at most 4%; 0.21% in run rel3 (435 of 210,468: 6 hold buffers, 89 antenna diodes, 220 other cells added,
-       120 resized, 57 moved), largest move 7.78 um
+     - at most 4%; 0.18% in run rel4 (383 of 210,468: 5 hold buffers, 37 antenna diodes, 220 other cells added,
+       121 resized, 57 moved), largest move 7.78 um; 0.21% in run rel3
    * - hold-buffer area
-     - 1,201 um2, 120 buffers, 0.06% of cell area (run rel3)
-     - 60.1 um2, 6 buffers (run rel3)
+     - 1,201 um2, 120 buffers, 0.06% of cell area (runs rel3 and rel4)
+     - 50.0 um2, 5 buffers (run rel4); 60.1 um2, 6 buffers (run rel3)
    * - sign-off of run rel3
      - SIGNOFF OPEN: two SRAM data outputs over the SDC's capacitance limit
      - SIGNOFF FAIL: 9 pins over 1.0 ns at ss on one net, the base's two SRAM outputs, two antenna nets on met3
+   * - sign-off of run rel4
+     - SIGNOFF FAIL only on an open-items row with nothing left under it; every transition and capacitance item met
+     - SIGNOFF FAIL: 7 pins over 1.0 ns at ss on one net (open), and the antenna check only on its stale open-items
+       row
    * - views
      - ``build/handoff/base/``
      - ``build/handoff/eco/``

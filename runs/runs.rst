@@ -608,3 +608,27 @@ placement or global-route parasitics. Area counts cells, taps and SRAMs. Figures
      - 0
      -
      - latest clock pin 3.198 ns with the clock on met4 and met5 against 3.487 ns; not adopted, the requirements keep signals on met1 to met4
+   * - rel4 (27ada5d, release run, uninterrupted; 12 threads, ECO 8), rel4.rst
+     - global route after two repair rounds
+     - -0.564
+     - -14.9
+     - +0.329 (ss), +0.038 (ff)
+     - small overflows of the repair rounds' incremental routes, cleared in detail
+     - not run
+     - tree stage 3.471 ns, 0.556 ns skew (as rel3)
+   * - same, sign-off on final.odb (-j 6 --record), rel4.rst
+     - final, extracted
+     - +0.077
+     - 0
+     - met in both modes at every corner (+0.029)
+     - 0
+     - DRC, routing, LVS and antennas pass; SIGNOFF FAIL on the stale electrical row only (27 of 28 pass)
+     - no transition or capacitance miss; clock insertion 3.540 ns, skew 0.654 ns
+   * - same, ECO in make signoff (8 threads, two settle rounds), sign-off on eco.odb (-j 12 --record), rel4.rst
+     - ECO layout, extracted
+     - +0.050
+     -
+     - met with 60 ps (+0.013)
+     -
+     - DRC, routing, LVS and antennas pass; SIGNOFF FAIL on the stale antenna row, electrical open
+     - 7 pins over 1.0 ns at ss (1.067 ns, one net); 383 of 210,468 touched (0.18%), longest move 7.78 um

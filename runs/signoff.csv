@@ -9,24 +9,24 @@ toa_engine,exceptions,12
 toa_engine,hold_slack_ns,0.028765
 toa_engine,max_delays_ns,12.195
 toa_engine,period_ns,12.195
-toa_engine,power_mw,180.553
+toa_engine,power_mw,180.535
 toa_engine,setup_slack_ns,0.077341
 toa_engine,synth_cells,178486
 toa_engine,timed_endpoints,81670
-toa_engine,wire_length_um,1.02249e+07
+toa_engine,wire_length_um,1.0224e+07
 toa_engine_eco,bench_cycles_per_reply,397
 toa_engine_eco,bench_workload_start_ns,373345
-toa_engine_eco,cell_area_um2,1.85947e+06
+toa_engine_eco,cell_area_um2,1.85928e+06
 toa_engine_eco,cells_touched,419
 toa_engine_eco,core_area_um2,6.74882e+06
 toa_engine_eco,die_area_um2,6.8694e+06
 toa_engine_eco,excepted_endpoints,320
 toa_engine_eco,exceptions,12
-toa_engine_eco,hold_slack_ns,0.012244
+toa_engine_eco,hold_slack_ns,0.012908
 toa_engine_eco,max_delays_ns,12.195
 toa_engine_eco,period_ns,12.195
-toa_engine_eco,power_mw,180.729
-toa_engine_eco,setup_slack_ns,0.066435
+toa_engine_eco,power_mw,180.707
+toa_engine_eco,setup_slack_ns,0.049997
 toa_engine_eco,synth_cells,178486
 toa_engine_eco,timed_endpoints,81670
-toa_engine_eco,wire_length_um,1.02472e+07
+toa_engine_eco,wire_length_um,1.02451e+07

@@ -12,31 +12,33 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports, fields and regi
 
 ## Status
 
-**Release 1.0** is declared at commit c2c3bbc, from run rel3 ([runs/rel3.rst](runs/rel3.rst)): one uninterrupted
-`make signoff` from a clean checkout (07:17 to 13:12 UTC on 2026-12-26; 12 threads for the base's stages, 8 for
-the ECO's, sign-off at 6 and 12 cores), which built both revisions to GDS and ran sign-off on both and the
-project's own checks. **Neither revision is signed off**: sign-off gives SIGNOFF OPEN for the base and SIGNOFF FAIL for the
-ECO, and `signoff run --release` was not run, since both have open items.
+**Release 1.0** is declared at commit c2c3bbc, from run rel3 ([runs/rel3.rst](runs/rel3.rst)). **Neither revision
+is signed off.** The latest release run is rel4 ([runs/rel4.rst](runs/rel4.rst)): one uninterrupted `make signoff`
+from a clean checkout of commit 27ada5d (13:38 to 19:45 UTC on 2026-12-26; 12 threads for the base's stages, 8 for
+the ECO's, sign-off at 6 and 12 cores), which built both revisions to GDS and ran sign-off on both and the project's
+own checks. No release is declared on it.
 
-- Base revision (`final.odb`): 27 of 28 sign-off checks pass, among them setup (+0.077 ns at ss), hold (+0.029 ns),
-  DRC, LVS, routing, antennas, the RTL comparison, equivalence, the gate-level runs, power (180.6 mW) and IR drop
-  (0.58%). Electrical is open on two data outputs of `u_tmpl_mem_1` (90.4 and 64.0 fF against the SDC's 27.56 fF),
-  whose nets the router took 456 and 355 um round for pins 25 um apart. Of the project's own checks, the clock
-  check fails on insertion: 3.540 ns against 3.5 ns, skew 0.654 ns (met).
-- ECO revision (`eco.odb`): 435 of 210,468 instances touched (0.21%), longest move 7.78 um, 6 hold buffers (60.1 um2);
-  setup (+0.066 ns) and hold with 60 ps are met. Open: 9 pins over the 1.0 ns bar at ss (1.064 ns, one net whose
-  `buf_2` driver finds no site for a larger size within the ECO's move limit, so its resize is undone), the base's
-  two SRAM outputs, and two nets over an antenna rule on met3, which the antenna rounds could not lift. Sign-off
-  passes 26 checks, DRC and LVS among them; it fails antennas on those two nets, and slack only on its pending row,
-  which had nothing left to hold (the row is now removed).
+- Base revision (`final.odb`): every sign-off item passes, among them setup (+0.077 ns at ss), hold (+0.029 ns),
+  every transition and capacitance item (the two SRAM outputs that rel3's router took round are now routed within
+  their pins' box), DRC, LVS, routing, antennas, the RTL comparison, equivalence, the gate-level runs, power
+  (180.5 mW) and IR drop (0.58%). The verdict is nevertheless SIGNOFF FAIL, because the electrical check also fails
+  the open-items row that rel4's commit still held for those outputs, with nothing left under it; the row is removed
+  in 6bfb19c, and no sign-off has yet run with it removed. Of the project's own checks, the clock check fails on
+  insertion: 3.540 ns against 3.5 ns (skew 0.654 ns, met).
+- ECO revision (`eco.odb`): 383 of 210,468 instances touched (0.18%), longest move 7.78 um, 5 hold buffers
+  (50.0 um2); setup (+0.050 ns) and hold with 60 ps (+0.013 ns) are met, no net breaks an antenna rule and no pin
+  misses its capacitance limit. Open: 7 pins over the 1.0 ns bar at ss (1.067 ns), all on the net of the `buf_2`
+  `gain10048`, whose resize the ECO's move limit undoes. Sign-off gives SIGNOFF FAIL: electrical is open on that net,
+  and antenna fails only on its open-items row, which had nothing left under it (removed since); the other 27
+  checks pass, DRC and LVS among them. The clock check reads 3.546 ns (skew 0.669 ns).
 
-Since the release: commit 5e06773 routes short detoured nets again within their pins' box, guides the incremental
-global route's detours the same way and adds a second settle round; tried on rel2's databases it routed the two
-SRAM outputs at 23 and 21 um and took rel2's ECO from 243 pins over 1.0 ns and a hold miss to 7 pins at 1.051 ns
-with hold met ([runs/detours.rst](runs/detours.rst)). A further change gives nets that fail an antenna rule only on
-met3 another diode round; tried on rel3's ECO it inserted 22 diodes and left no violation on the flow's antenna
-check. Neither change has been through a release run, and the ECO's net10038 has no repair yet. A tree with four inverters on the trunk's last
-stage was tried on rel3's placement and not adopted (runs/rel3.rst).
+Since rel4's commit: 8990025 gives the nets of cells whose resize the ECO's move limit undoes repeaters along their
+routes. Trial t5 ran rel3's ECO again with it ([runs/restored_nets.rst](runs/restored_nets.rst)): sign-off's
+electrical, slack and antenna checks found no miss (setup +0.069 ns, hold +0.013 ns with 60 ps, 0.19% touched),
+and the ECO's open-items rows are removed. That change has not been through a release run. The clock's last 40 ps
+stay open: [runs/clock_layers.rst](runs/clock_layers.rst) traces the latest clock pins and records a global-route
+trial with the clock on met5, about 0.29 ns earlier, which the requirements' layer rule (signals on met1 to met4)
+rules out.
 
 Since r1 the flow and RTL have changed at each cause. Synthesis keeps register names, so that the synthesized
 netlist passes the RTL comparison. The residual unit and the lanes register their selects, clock-gate enables and
@@ -48,7 +50,8 @@ The post-route stage and the ECO then time their routed results on the kit's ext
 they miss (the settle step). A route that the router stops (DRT-1231) starts again in a new session; rel2's
 post-route and ECO routes did so and converged. `conb_1` and `and2_0` get a site of padding at every legalization,
 which `scripts/npc_pairs.py` checks against the kit's cell layouts. `make checks` and `make checks-eco` run the
-project's own scripts; on rel3 every check of both revisions passed but the clock check, which fails on the insertion above (3.540 ns; the ECO keeps the tree, 3.540 ns and 0.656 ns). Every open item
+project's own scripts; on rel4 every check of both revisions passed but the clock check, which fails on the insertion
+above (base 3.540 ns; the ECO keeps the tree and reads 3.546 ns). Every open item
 stands in [signoff/pending](signoff/pending) with its figure. Figures on the SRAM rest on its typical-only timing
 view and are estimates.
 
@@ -60,38 +63,38 @@ the same for the fit lane's shared multiplier operand selects, and 3bcf84e regis
 the solve start and the model multiplier's selects from their next-state terms (assertions, an induction proof and a
 cycle-exact comparison show them equal to the old signals).
 
-![Final layout of run rel3's base: the SRAM rows along the south and north edges, signal and clock wires between them](runs/rel3_routed.png)
+![Final layout of run rel4's base: the SRAM rows along the south and north edges, signal and clock wires between them](runs/rel4_routed.png)
 
-The table gives each target of the specification with both revisions' figures from run rel3 (commit c2c3bbc,
+The table gives each target of the specification with both revisions' figures from run rel4 (commit 27ada5d,
 `make signoff`: `signoff run -j 6 --record` on `final.odb` and `signoff run -j 12 --record` on `eco.odb`, then
-`make checks` and `make checks-eco`; runs/rel3.rst). Neither revision is signed off.
+`make checks` and `make checks-eco`; runs/rel4.rst). Neither revision is signed off.
 
-| target (specification) | base (rel3) | ECO (rel3) | status | run |
+| target (specification) | base (rel4) | ECO (rel4) | status | run |
 |---|---|---|---|---|
-| throughput, at most 400 cycles a reply | 397 (`bench_cycles_per_reply`) | same RTL | met | rel3 sign-off |
-| testbench, twelve runs from the specification | 16 of 16 items | 16 of 16 items | met | rel3 sign-offs |
+| throughput, at most 400 cycles a reply | 397 (`bench_cycles_per_reply`) | same RTL | met | rel4 sign-off |
+| testbench, twelve runs from the specification | 16 of 16 items | 16 of 16 items | met | rel4 sign-offs |
 | coverage, 90% of lines and of branches | passes (1 of 877 points left out, with its reason) | passes | met | same |
 | mutants, 85% of 30 and 70% of 20 | passes, two survivors explained below | passes | met | same |
 | gate-level runs on the synthesized and final netlists | 24 of 24 | 24 of 24 | met | same |
 | equivalence, synthesized against final netlist | 6 of 6 | 6 of 6, and ECO against base | met | same |
 | equivalence, RTL against final netlist | passes | passes | met | same |
-| four-state run, no unknown control output after reset | passes on the RTL through a Yosys `read_slang` conversion (13,900 samples, 0 failures) | same RTL | met | rel3, `scripts/xprop.py` |
-| scan shift through every chain of the final netlist | passes (nine chains, 3,608 shift cycles) | not run | met | rel3, `scripts/scan_shift.py` |
-| size, at most 525,000 logic cells (plan about 175,000) | 173,520 (buffers and ties aside) | 173,520 | met | rel3 sign-offs |
-| starting utilization 46% | 46.8%, placement check passes | placement passes | met | rel3, `scripts/check_placement.tcl` |
-| constraints (`sdc`, `constrained`, `exceptions`) | pass | pass | met | rel3 sign-offs |
-| setup at ss, 12.195 ns, 0.37 ns, 5% OCV (extracted) | +0.077 ns | +0.066 ns | met | rel3 sign-offs |
-| hold at every corner (extracted; ECO with 60 ps uncertainty) | met in both modes at every corner (+0.029 ns), shift removal included | met in both modes at every corner (+0.012 ns) | met | same |
-| maximum transition 1.5 ns (ECO 1.0 ns) and capacitance, extracted | transition met; 2 SRAM data outputs over the SDC's 27.56 fF (90.4 and 64.0 fF at ss) | 9 pins at up to 1.064 ns at ss (one net), none at tt and ff; the base's 2 SRAM outputs (90.4 and 70.6 fF) | missed | same |
-| clock insertion at most 3.5 ns, skew at most 0.7 ns (extracted, ss) | 3.540 ns (mean 3.313), skew 0.654 ns | the tree is frozen: 3.540 ns, skew 0.656 ns | missed (insertion) | rel3, `scripts/check_clock.tcl` |
-| clock slew at tt at most 150 ps, port-register skew | pass (118.5 ps; 0.409 ns at ss) | pass | met | rel3 sign-offs |
-| hold buffers under 8% of cell area | 0.06% in `final.odb` (120 buffers, 1,201 um2) | 6 ECO hold buffers, 60.1 um2 | met | rel3, `scripts/check_hold_area.tcl` and `scripts/check_eco.tcl` |
-| ECO: at most 4% of instances touched, moves of at most 10 um | | 435 of 210,468 (0.21%), largest move 7.78 um; sign-off's frozen table passes | met | rel3, `scripts/check_eco.tcl` |
-| global route without overflow | 0 after the first route; the repair rounds' small overflows cleared by the detailed router | | met | rel3 |
-| routing (no marker, open or short), LVS | pass | pass | met | rel3 sign-offs |
-| antennas | pass | 2 nets over on met3 (ratio 7,270 and 5,850 against 4,687) | missed (ECO) | rel3 sign-offs |
-| DRC | pass (density not checked) | pass (density not checked) | met | rel3 sign-offs |
-| power and static IR drop within 3% per rail | power passes (180.6 mW); drop 0.58% (9.31 mV) | power passes (180.7 mW); drop 0.58% (9.32 mV) | met | rel3 sign-offs |
+| four-state run, no unknown control output after reset | passes on the RTL through a Yosys `read_slang` conversion (13,900 samples, 0 failures) | same RTL | met | rel4, `scripts/xprop.py` |
+| scan shift through every chain of the final netlist | passes (nine chains, 3,608 shift cycles) | not run | met | rel4, `scripts/scan_shift.py` |
+| size, at most 525,000 logic cells (plan about 175,000) | 173,517 (buffers and ties aside) | 173,517 | met | rel4 sign-offs |
+| starting utilization 46% | 46.8%, placement check passes | placement passes | met | rel4, `scripts/check_placement.tcl` |
+| constraints (`sdc`, `constrained`, `exceptions`) | pass | pass | met | rel4 sign-offs |
+| setup at ss, 12.195 ns, 0.37 ns, 5% OCV (extracted) | +0.077 ns | +0.050 ns | met | rel4 sign-offs |
+| hold at every corner (extracted; ECO with 60 ps uncertainty) | met in both modes at every corner (+0.029 ns), shift removal included | met in both modes at every corner (+0.013 ns) | met | same |
+| maximum transition 1.5 ns (ECO 1.0 ns) and capacitance, extracted | met at every corner in both modes (worst SRAM output 14.3 fF at tt against 27.56 fF) | 7 pins at up to 1.067 ns at ss (one net), none at tt and ff; capacitance met | missed (ECO) | same |
+| clock insertion at most 3.5 ns, skew at most 0.7 ns (extracted, ss) | 3.540 ns (mean 3.313), skew 0.654 ns | the tree is frozen: 3.546 ns, skew 0.669 ns | missed (insertion) | rel4, `scripts/check_clock.tcl` |
+| clock slew at tt at most 150 ps, port-register skew | pass (118.5 ps; 0.409 ns at ss) | pass (118.2 ps; 0.420 ns at ss) | met | rel4 sign-offs |
+| hold buffers under 8% of cell area | 0.06% in `final.odb` (120 buffers, 1,201 um2) | 5 ECO hold buffers, 50.0 um2 | met | rel4, `scripts/check_hold_area.tcl` and `scripts/check_eco.tcl` |
+| ECO: at most 4% of instances touched, moves of at most 10 um | | 383 of 210,468 (0.18%), largest move 7.78 um; sign-off's frozen table passes | met | rel4, `scripts/check_eco.tcl` |
+| global route without overflow | 0 after the first route; the repair rounds' small overflows cleared by the detailed router | | met | rel4 |
+| routing (no marker, open or short), LVS | pass | pass | met | rel4 sign-offs |
+| antennas | pass | no net over a rule (the check fails only on its stale open-items row) | met | rel4 sign-offs |
+| DRC | pass (density not checked) | pass (density not checked) | met | rel4 sign-offs |
+| power and static IR drop within 3% per rail | power passes (180.5 mW); drop 0.58% (9.31 mV) | power passes (180.7 mW); drop 0.58% (9.32 mV) | met | rel4 sign-offs |
 
 The mutant draw of sign-off leaves two survivors (runs r1, r5 and r7). The ring request that is never reset is the one that the commit message of
 9039a08 explains (it differs only for a ring reset within one clk period of the request). The other inverts bit 4
