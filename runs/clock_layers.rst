@@ -1,5 +1,5 @@
 Clock wires: resistance on sign-off's extraction, and a trial on met5
-====================================================================
+=====================================================================
 
 These probes look for the last 40 ps of clock insertion that run rel3 misses (3.540 ns against 3.5 ns,
 runs/rel3.rst). They ran on rel3's databases (commit c2c3bbc, whose tree is also main's tree at 8990025) beside run

@@ -129,8 +129,11 @@ electrical fails only on its pending row, which had nothing left under it::
 
 The row ``toa_engine:electrical`` is removed in 6bfb19c. A second base sign-off of rel4's ``final.odb`` with the
 row removed was started beside the ECO's sign-off (3 cores, from a copy of 6bfb19c's files); the kernel ended it
-for memory after seven checks, all passed, and it was not run again, so no sign-off has yet run with the row
-removed. ``make handoff REVISION=base`` on the base sign-off's parasitics took 417 s, every view passed its checks,
+for memory after seven checks, all passed. A third, ``signoff run -j 14 signoff/toa_engine.toml`` from a copy of
+4c12ed0's files with ``build/flow`` and ``build/sram`` linked to the clone's (19:54 to 20:56 UTC, 61 minutes, after
+``make signoff`` had ended), gave SIGNOFF PASS on rel4's ``final.odb``: 29 checks pass, electrical with 19 of 19
+items and the record check against runs/signoff.csv among them. So rel4's base layout is signed off under main's open items; it was built by 27ada5d's flow, and the changes
+since touch the base's stages only where a resize is undone, which rel4's post-route stage never did. ``make handoff REVISION=base`` on the base sign-off's parasitics took 417 s, every view passed its checks,
 and its figures equal rel3's (doc/integration.rst).
 ECO revision
 ------------

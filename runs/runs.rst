@@ -632,3 +632,11 @@ placement or global-route parasitics. Area counts cells, taps and SRAMs. Figures
      -
      - DRC, routing, LVS and antennas pass; SIGNOFF FAIL on the stale antenna row, electrical open
      - 7 pins over 1.0 ns at ss (1.067 ns, one net); 383 of 210,468 touched (0.18%), longest move 7.78 um
+   * - same base, sign-off again on main's open items (4c12ed0's files, -j 14, after make signoff), rel4.rst
+     - final, extracted
+     - +0.077
+     - 0
+     - met in both modes at every corner (+0.029)
+     - 0
+     - SIGNOFF PASS (29 checks pass)
+     - clock insertion 3.540 ns (project's own check, not sign-off's)

@@ -12,8 +12,8 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports, fields and regi
 
 ## Status
 
-**Release 1.0** is declared at commit c2c3bbc, from run rel3 ([runs/rel3.rst](runs/rel3.rst)). **Neither revision
-is signed off.** The latest release run is rel4 ([runs/rel4.rst](runs/rel4.rst)): one uninterrupted `make signoff`
+**Release 1.0** is declared at commit c2c3bbc, from run rel3 ([runs/rel3.rst](runs/rel3.rst)). **Run rel4's base layout
+is signed off** (see below); the ECO revision is not. The latest release run is rel4 ([runs/rel4.rst](runs/rel4.rst)): one uninterrupted `make signoff`
 from a clean checkout of commit 27ada5d (13:38 to 19:45 UTC on 2026-12-26; 12 threads for the base's stages, 8 for
 the ECO's, sign-off at 6 and 12 cores), which built both revisions to GDS and ran sign-off on both and the project's
 own checks. No release is declared on it.
@@ -22,8 +22,10 @@ own checks. No release is declared on it.
   every transition and capacitance item (the two SRAM outputs that rel3's router took round are now routed within
   their pins' box), DRC, LVS, routing, antennas, the RTL comparison, equivalence, the gate-level runs, power
   (180.5 mW) and IR drop (0.58%). The verdict is nevertheless SIGNOFF FAIL, because the electrical check also fails
-  the open-items row that rel4's commit still held for those outputs, with nothing left under it; the row is removed
-  in 6bfb19c, and no sign-off has yet run with it removed. Of the project's own checks, the clock check fails on
+  the open-items row that rel4's commit still held for those outputs, with nothing left under it. With the row
+  removed (6bfb19c), a sign-off of rel4's `final.odb` on main's configuration after the run (`signoff run -j 14`,
+  19:54 to 20:56 UTC) gives **SIGNOFF PASS**: rel4's base layout is signed off, by a sign-off run after
+  `make signoff` rather than within it. Of the project's own checks, the clock check fails on
   insertion: 3.540 ns against 3.5 ns (skew 0.654 ns, met).
 - ECO revision (`eco.odb`): 383 of 210,468 instances touched (0.18%), longest move 7.78 um, 5 hold buffers
   (50.0 um2); setup (+0.050 ns) and hold with 60 ps (+0.013 ns) are met, no net breaks an antenna rule and no pin
@@ -67,7 +69,7 @@ cycle-exact comparison show them equal to the old signals).
 
 The table gives each target of the specification with both revisions' figures from run rel4 (commit 27ada5d,
 `make signoff`: `signoff run -j 6 --record` on `final.odb` and `signoff run -j 12 --record` on `eco.odb`, then
-`make checks` and `make checks-eco`; runs/rel4.rst). Neither revision is signed off.
+`make checks` and `make checks-eco`; runs/rel4.rst). The base layout passes sign-off with main's open items (see Status); the ECO revision is not signed off.
 
 | target (specification) | base (rel4) | ECO (rel4) | status | run |
 |---|---|---|---|---|
