@@ -88,3 +88,103 @@ with them. The requirements keep every signal on met1 to met4 and give met4 and 
 placement check holds the flow to that, so the clock stays on
 met1 to met4 and this trial is recorded only as what met5 would buy: about 0.29 ns of insertion on global-route
 parasitics.
+
+Tree-stage probes on rel4's placement
+-------------------------------------
+
+These probes ask whether a change of cells or branching in the H-tree buys the missing 40 ps. Each one builds the
+flow's tree (``flow/clock_groups.tcl`` and ``flow/clock_trunk.tcl`` with one setting changed, in a scratch copy of
+commit 2054d3f) on run rel4's ``detail_place.odb`` and times it at ss on placement parasitics, once with the flow's
+clock wire RC and once with an extraction-like clock RC (0.232 ohm/um, the kit's OpenRCX value for met3 and met4,
+and 0.22 fF/um). They ran on 3 threads beside run rel5 and are not part of the flow. On the unchanged tree the
+extraction-like figure (3.565 ns) lies 25 ps above rel4's extracted 3.540 ns, so it ranks changes but is not a
+sign-off figure. The timing counts every register clock pin of ``clk`` and both clock pins of each SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason tried
+     - flow RC: latest, skew (ns)
+     - extraction-like RC: latest, skew (ns)
+   * - none (main's tree)
+     - reference
+     - 3.475, 0.571
+     - 3.565, 0.570
+   * - the first two H-tree levels as ``clkbuf_16`` pairs (7.5 fF inputs), two trunk stages
+     - each node carries eight ``clkinv_16`` inputs (0.31 pF), which slows the arms' far ends to 0.65 to 0.75 ns of
+       slew
+     - 3.731, 0.613
+     - 3.758, 0.609
+   * - the first H-tree level as ``clkbuf_16`` pairs, three trunk stages for the inverter count
+     - as above, one level
+     - 3.600, 0.570
+     - 3.650, 0.568
+   * - twins on the first level only
+     - halves the load on the first level's arms
+     - 3.536, 0.563
+     - 3.603, 0.560
+   * - three ``clkinv_16`` on the trunk's last net, at the point of equal load
+     - the trunk's last net carries 0.25 pF of wire and the root's eight inputs
+     - 3.385, 0.572
+     - 3.525, 0.572
+   * - four ``clkinv_16`` there (the trunk of commit 67ab1c0 without its node move)
+     - as above
+     - 3.374, 0.573
+     - 3.536, 0.572
+   * - three ``clkinv_16`` at the trunk's midpoint
+     - the equal-load point leaves 1,970 um of wire after the stage, whose resistance slows the root's inputs
+     - 3.439, 0.571
+     - 3.539, 0.570
+   * - four ``clkinv_16`` at the trunk's midpoint
+     - as above
+     - 3.441, 0.571
+     - 3.546, 0.570
+   * - last-level quarters cut in two above 20 heads (32 in main)
+     - the latest taps hang on single last-level inverters with seven to nine taps
+     - 3.570, 0.666
+     - 3.665, 0.670
+   * - the same above 16 heads
+     - as above
+     - 3.570, 0.666
+     - 3.665, 0.670
+
+A ``clkbuf_16`` takes 0.15 to 0.25 ns more than a ``clkinv_16`` at these loads, which outweighs what its small input
+saves upstream. Stronger trunk stages take 0.09 to 0.10 ns off the trunk on the flow's RC, but with the
+extraction's resistance the root's inputs slow down and the whole gain is 0.02 to 0.04 ns. More cuts at the last
+level load the arms above them with more ``clkinv_16`` inputs and make the latest sinks 0.1 ns later. None of the
+changes gains 40 ps with margin on the extraction-like RC, so none goes into the flow.
+
+Wire width on sign-off's extraction
+-----------------------------------
+
+The kit's OpenRCX rules hold one width for met3 and met4 (0.3 um) in their resistance and capacitance tables, so
+sign-off's extraction gives the trunk rule's 0.6 um wires the resistance of 0.3 um wires and no capacitance for
+the extra width. Whether that makes rel4's 3.540 ns pessimistic was probed on rel4's ``final.odb`` with copies of
+sign-off's ss SPEF in which the 22 nets under the rule were changed by a scratch script (wire resistors between
+internal nodes of those nets, not the via and pin resistors, halved; each net's capacitance raised by 0.3 um of
+extra width times the kit's Magic overlap capacitance along the length that its halved resistors stand for) and
+``scripts/check_clock.tcl`` read each copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SPEF
+     - latest (ns)
+     - skew (ns)
+   * - sign-off's, as extracted
+     - 3.540
+     - 0.654
+   * - every resistor of the 22 nets halved, capacitance as extracted
+     - 3.315
+     - 0.638
+   * - wire resistors halved, plus the kit's nominal met3-over-met2 overlap (86.19 aF/um2)
+     - 3.482
+     - 0.650
+   * - wire resistors halved, plus the kit's high-capacitance met4-over-met3 overlap (191 aF/um2)
+     - 3.666
+     - 0.669
+
+The wider wire's added capacitance takes back most or all of what its lower resistance gives, depending on how much
+metal lies below the trunk, so the extraction's single width does not show that the tree meets 3.5 ns. The figure
+of record stays sign-off's extraction as it is, and no open item is put down to the tool.

@@ -640,3 +640,19 @@ placement or global-route parasitics. Area counts cells, taps and SRAMs. Figures
      - 0
      - SIGNOFF PASS (29 checks pass)
      - clock insertion 3.540 ns (project's own check, not sign-off's)
+   * - tree-stage probes on rel4's placement: H-tree cells, twins, trunk drivers, last-level cuts (scratch copy of 2054d3f, 3 threads), clock_layers.rst
+     - clock tree, placement parasitics
+     -
+     -
+     -
+     -
+     -
+     - none gains 40 ps with margin on an extraction-like clock RC (main's tree 3.565 ns there; best 3.525 ns); not adopted
+   * - width probe on rel4's final.odb: sign-off's ss SPEF with the trunk rule's nets at drawn width (2 threads), clock_layers.rst
+     - final, extracted and edited
+     -
+     -
+     -
+     -
+     -
+     - 3.315 ns with resistance alone, 3.482 to 3.666 ns with the extra width's capacitance; the extraction as it is stays the figure
