@@ -656,3 +656,27 @@ placement or global-route parasitics. Area counts cells, taps and SRAMs. Figures
      -
      -
      - 3.315 ns with resistance alone, 3.482 to 3.666 ns with the extra width's capacitance; the extraction as it is stays the figure
+   * - rel5 (2054d3f, release run, uninterrupted; 12 threads, ECO 8), rel5.rst
+     - final, extracted (the base is rel4's layout bit for bit)
+     - +0.077
+     - 0
+     - met in both modes at every corner (+0.029)
+     - 0
+     - DRC, routing, LVS and antennas pass; SIGNOFF PASS (28 checks) within make signoff
+     - no transition or capacitance miss; clock insertion 3.540 ns, skew 0.654 ns (project's own check)
+   * - same, ECO in make signoff (8 threads, two settle rounds), sign-off on eco.odb (-j 12 --record), rel5.rst
+     - ECO layout, extracted
+     - met (slack check 48 of 48)
+     -
+     - met with 60 ps (slack check passes)
+     -
+     - every check but DRC passed when recorded; DRC still running, no verdict recorded
+     - no pin over 1.0 ns, no capacitance miss; 391 of 210,468 touched (0.19%), longest move 7.78 um
+   * - signoff run --release on rel4's base layout with 2054d3f's configuration (-j 3, beside rel5), rel5.rst
+     - final, extracted
+     - +0.077
+     - 0
+     - met (+0.029)
+     - 0
+     - SIGNOFF PASS with the release bars (30 checks, lock and record among them)
+     - inputs equal rel5's base by checksum (GDS apart from its header dates)

@@ -12,35 +12,34 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports, fields and regi
 
 ## Status
 
-**Release 1.0** is declared at commit c2c3bbc, from run rel3 ([runs/rel3.rst](runs/rel3.rst)). **Run rel4's base layout
-is signed off** (see below); the ECO revision is not. The latest release run is rel4 ([runs/rel4.rst](runs/rel4.rst)): one uninterrupted `make signoff`
-from a clean checkout of commit 27ada5d (13:38 to 19:45 UTC on 2026-12-26; 12 threads for the base's stages, 8 for
-the ECO's, sign-off at 6 and 12 cores), which built both revisions to GDS and ran sign-off on both and the project's
-own checks. No release is declared on it.
+**Release 1.0** is declared at commit c2c3bbc, from run rel3 ([runs/rel3.rst](runs/rel3.rst)). The latest release
+run is rel5 ([runs/rel5.rst](runs/rel5.rst)): one uninterrupted `make signoff` from a clean checkout of commit
+2054d3f (started 21:12 UTC on 2026-12-26; 12 threads for the base's stages, 8 for the ECO's, sign-off at 6 and 12
+cores). **The base revision passes sign-off within that run** (SIGNOFF PASS on `final.odb`, 28 checks), and
+`signoff run --release` passed on the same base layout (rel4's `final.odb`, equal to rel5's by checksum, with
+2054d3f's configuration). The ECO revision's sign-off had passed every check but DRC, which was still running, when
+rel5's record was written, so the ECO revision is not signed off yet and no release is declared on rel5. The
+project's clock check fails on insertion (3.540 ns against 3.5 ns), so the design is not signed off at every target.
 
-- Base revision (`final.odb`): every sign-off item passes, among them setup (+0.077 ns at ss), hold (+0.029 ns),
-  every transition and capacitance item (the two SRAM outputs that rel3's router took round are now routed within
-  their pins' box), DRC, LVS, routing, antennas, the RTL comparison, equivalence, the gate-level runs, power
-  (180.5 mW) and IR drop (0.58%). The verdict is nevertheless SIGNOFF FAIL, because the electrical check also fails
-  the open-items row that rel4's commit still held for those outputs, with nothing left under it. With the row
-  removed (6bfb19c), a sign-off of rel4's `final.odb` on main's configuration after the run (`signoff run -j 14`,
-  19:54 to 20:56 UTC) gives **SIGNOFF PASS**: rel4's base layout is signed off, by a sign-off run after
-  `make signoff` rather than within it. Of the project's own checks, the clock check fails on
-  insertion: 3.540 ns against 3.5 ns (skew 0.654 ns, met).
-- ECO revision (`eco.odb`): 383 of 210,468 instances touched (0.18%), longest move 7.78 um, 5 hold buffers
-  (50.0 um2); setup (+0.050 ns) and hold with 60 ps (+0.013 ns) are met, no net breaks an antenna rule and no pin
-  misses its capacitance limit. Open: 7 pins over the 1.0 ns bar at ss (1.067 ns), all on the net of the `buf_2`
-  `gain10048`, whose resize the ECO's move limit undoes. Sign-off gives SIGNOFF FAIL: electrical is open on that net,
-  and antenna fails only on its open-items row, which had nothing left under it (removed since); the other 27
-  checks pass, DRC and LVS among them. The clock check reads 3.546 ns (skew 0.669 ns).
+- Base revision (`final.odb`): SIGNOFF PASS: setup +0.077 ns at ss, hold +0.029 ns, no transition or capacitance
+  miss, DRC, LVS, routing, antennas, the RTL comparison, equivalence, the gate-level runs, power (180.5 mW) and IR
+  drop (0.58%). The layout is rel4's bit for bit. Of the project's own checks (run on rel4's identical layout), the
+  clock check fails on insertion: 3.540 ns against 3.5 ns (skew 0.654 ns, met).
+- ECO revision (`eco.odb`): 391 of 210,468 instances touched (0.19%), longest move 7.78 um, 5 hold buffers
+  (50.0 um2). Sign-off's electrical check passes at the 1.0 ns bar (rel4's open net now carries the repeaters of
+  8990025), and slack with 60 ps, antenna, frozen, RTL, LVS, routing and IR pass; DRC had not ended when recorded.
+
+Run rel4 before it ([runs/rel4.rst](runs/rel4.rst)) left the ECO open on one net at 1.067 ns and both revisions failing
+only on stale open-items rows; rel4's base layout passed sign-off after the run.
 
 Since rel4's commit: 8990025 gives the nets of cells whose resize the ECO's move limit undoes repeaters along their
 routes. Trial t5 ran rel3's ECO again with it ([runs/restored_nets.rst](runs/restored_nets.rst)): sign-off's
 electrical, slack and antenna checks found no miss (setup +0.069 ns, hold +0.013 ns with 60 ps, 0.19% touched),
-and the ECO's open-items rows are removed. That change has not been through a release run. The clock's last 40 ps
-stay open: [runs/clock_layers.rst](runs/clock_layers.rst) traces the latest clock pins and records a global-route
+and the ECO's open-items rows are removed; run rel5 carried it through a release run. The clock's last 40 ps
+stay open: [runs/clock_layers.rst](runs/clock_layers.rst) traces the latest clock pins, records a global-route
 trial with the clock on met5, about 0.29 ns earlier, which the requirements' layer rule (signals on met1 to met4)
-rules out.
+rules out, nine tree-stage variants of which none gains the 40 ps, and a probe of the trunk's wire width on
+sign-off's extraction that does not settle it either way.
 
 Since r1 the flow and RTL have changed at each cause. Synthesis keeps register names, so that the synthesized
 netlist passes the RTL comparison. The residual unit and the lanes register their selects, clock-gate enables and
