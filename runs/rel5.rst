@@ -24,8 +24,9 @@ Every figure is at ss unless a corner is named.
      - ``make handoff REVISION=base`` in the clone (2 threads), on the base sign-off's parasitics
    * - 03:15:35
      - ECO stages done (2 h 33 min); ECO sign-off starts (``-j 12 --record``)
-   * - 04:40
-     - this record is written: every ECO check but DRC has passed, DRC is still running
+   * - about 04:48
+     - ECO sign-off done: **SIGNOFF PASS** (29 checks, 92 minutes); ``make checks`` and ``make checks-eco`` start,
+       and were still running when this record was written
 
 Stages
 ------
@@ -140,35 +141,34 @@ route's antenna rounds inserted diodes (9; 31 and 1; 1 and 1) and ended with no 
 Sign-off of the ECO
 -------------------
 
-``signoff run -j 12 --record signoff/toa_engine_eco.toml`` on ``eco.odb`` from 03:16 UTC. When this record was
-written (04:40), every check but DRC had passed, the 1.0 ns transition bar and the 60 ps hold bar among them::
+``signoff run -j 12 --record signoff/toa_engine_eco.toml`` on ``eco.odb`` from 03:16 UTC::
 
     PASS  frozen       6 of 6 items passed, 683 s
     PASS  antenna      1 of 1 items passed, 946 s
-    PASS  rtl          7 of 7 items passed, 1810 s
     PASS  electrical   19 of 19 items passed, 2233 s
     PASS  slack        48 of 48 items passed, 2240 s
     PASS  lvs          10 of 10 items passed, 3310 s
-    PASS  ir           2 of 2 items passed, 3437 s
-    PASS  routing      6 of 6 items passed, 3717 s
+    PASS  drc          3 of 3 items passed, 5548 s
+    figures: ... power_mw=180.7 period_ns=12.195 setup_slack_ns=0.061062 hold_slack_ns=0.012564 ... cells_touched=420
+    SIGNOFF PASS toa_engine_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
 
-``net10038``, the net whose seven pins rel4's ECO left at 1.067 ns, now carries the two repeaters of 8990025, and no
-pin is over 1.0 ns at any corner in either mode. The DRC check had not ended, so the ECO's verdict, its figures and
-the project's own checks of both revisions (``make checks``, ``make checks-eco``) are not in this record, and the ECO
-revision is not signed off here.
+The ECO revision is signed off within the same uninterrupted ``make signoff``: setup +0.061 ns at ss, hold with
+60 ps +0.013 ns, no pin over 1.0 ns at any corner in either mode (``net10038``, rel4's open net, now carries the two
+repeaters of 8990025), no antenna net, power 180.7 mW. Sign-off's ``cells_touched`` (420) counts added, resized
+and moved cells, antenna diodes among them; ``check_eco.tcl`` counts instances (391).
 
 The project's own checks
 ------------------------
 
-Not reached when this record was written: ``make signoff`` runs them after the ECO's sign-off. The clock tree and
+Still running when this record was written: ``make signoff`` runs them after the ECO's sign-off. The clock tree and
 the base layout are rel4's, so the clock check's figures on the base are rel4's (3.540 ns, skew 0.654 ns against
 3.5 and 0.7 ns), but it was not run on rel5's files.
 
 What the run decides
 --------------------
 
-Run rel5 gives the first SIGNOFF PASS of the base revision within one uninterrupted ``make signoff`` from a clean
-checkout, and the release bars pass on the same base layout. The ECO's repeaters on the nets of restored cells
-(8990025) clear rel4's last electrical miss in a release run. What stays open: the ECO's DRC and verdict, which had
-not ended at this record, ``signoff run --release`` on the ECO, and the clock insertion, 3.540 ns on the base
-against 3.5 ns (runs/clock_layers.rst).
+Run rel5 gives SIGNOFF PASS for both revisions within one uninterrupted ``make signoff`` from a clean checkout,
+the first run to do so, and the release bars pass on the same base layout. The ECO's repeaters on the nets of
+restored cells (8990025) clear rel4's last electrical miss. What stays open: ``signoff run --release`` on the ECO
+revision (not yet run), the own checks of this run (still running at this record), and the clock insertion,
+3.540 ns on the base against 3.5 ns (runs/clock_layers.rst).

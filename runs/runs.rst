@@ -666,11 +666,11 @@ placement or global-route parasitics. Area counts cells, taps and SRAMs. Figures
      - no transition or capacitance miss; clock insertion 3.540 ns, skew 0.654 ns (project's own check)
    * - same, ECO in make signoff (8 threads, two settle rounds), sign-off on eco.odb (-j 12 --record), rel5.rst
      - ECO layout, extracted
-     - met (slack check 48 of 48)
+     - +0.061
      -
-     - met with 60 ps (slack check passes)
+     - met with 60 ps (+0.013)
      -
-     - every check but DRC passed when recorded; DRC still running, no verdict recorded
+     - DRC, routing, LVS and antennas pass; SIGNOFF PASS (29 checks) within make signoff
      - no pin over 1.0 ns, no capacitance miss; 391 of 210,468 touched (0.19%), longest move 7.78 um
    * - signoff run --release on rel4's base layout with 2054d3f's configuration (-j 3, beside rel5), rel5.rst
      - final, extracted

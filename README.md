@@ -15,10 +15,10 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports, fields and regi
 **Release 1.0** is declared at commit c2c3bbc, from run rel3 ([runs/rel3.rst](runs/rel3.rst)). The latest release
 run is rel5 ([runs/rel5.rst](runs/rel5.rst)): one uninterrupted `make signoff` from a clean checkout of commit
 2054d3f (started 21:12 UTC on 2026-12-26; 12 threads for the base's stages, 8 for the ECO's, sign-off at 6 and 12
-cores). **The base revision passes sign-off within that run** (SIGNOFF PASS on `final.odb`, 28 checks), and
-`signoff run --release` passed on the same base layout (rel4's `final.odb`, equal to rel5's by checksum, with
-2054d3f's configuration). The ECO revision's sign-off had passed every check but DRC, which was still running, when
-rel5's record was written, so the ECO revision is not signed off yet and no release is declared on rel5. The
+cores). **Both revisions pass sign-off within that run**: SIGNOFF PASS on `final.odb` (28 checks) and on `eco.odb`
+(29 checks). `signoff run --release` passed on the same base layout (rel4's `final.odb`, equal to rel5's by
+checksum, with 2054d3f's configuration); it has not yet been run on the ECO revision, so no release is declared on
+rel5. The
 project's clock check fails on insertion (3.540 ns against 3.5 ns), so the design is not signed off at every target.
 
 - Base revision (`final.odb`): SIGNOFF PASS: setup +0.077 ns at ss, hold +0.029 ns, no transition or capacitance
@@ -27,7 +27,8 @@ project's clock check fails on insertion (3.540 ns against 3.5 ns), so the desig
   clock check fails on insertion: 3.540 ns against 3.5 ns (skew 0.654 ns, met).
 - ECO revision (`eco.odb`): 391 of 210,468 instances touched (0.19%), longest move 7.78 um, 5 hold buffers
   (50.0 um2). Sign-off's electrical check passes at the 1.0 ns bar (rel4's open net now carries the repeaters of
-  8990025), and slack with 60 ps, antenna, frozen, RTL, LVS, routing and IR pass; DRC had not ended when recorded.
+  8990025); SIGNOFF PASS: setup +0.061 ns, hold with 60 ps +0.013 ns, antenna, frozen table, RTL, LVS, DRC,
+  routing, power (180.7 mW) and IR pass. The project's own checks of rel5 were still running when this was written.
 
 Run rel4 before it ([runs/rel4.rst](runs/rel4.rst)) left the ECO open on one net at 1.067 ns and both revisions failing
 only on stale open-items rows; rel4's base layout passed sign-off after the run.
