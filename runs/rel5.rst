@@ -160,9 +160,13 @@ and moved cells, antenna diodes among them; ``check_eco.tcl`` counts instances (
 The project's own checks
 ------------------------
 
-Still running when this record was written: ``make signoff`` runs them after the ECO's sign-off. The clock tree and
-the base layout are rel4's, so the clock check's figures on the base are rel4's (3.540 ns, skew 0.654 ns against
-3.5 and 0.7 ns), but it was not run on rel5's files.
+``make checks`` on the base ran while this record was written: ``check_clock.tcl`` on sign-off's ss parasitics fails
+on insertion as on rel4::
+
+    check_clock: all           14376   2.886   3.313   3.540
+    check_clock: insertion 3.540 ns (limit 3.5), skew 0.654 ns (limit 0.7)
+
+The other own checks of both revisions had not reported when this record was written and are not recorded here.
 
 What the run decides
 --------------------
