@@ -1,8 +1,8 @@
 # TOA engine sign-off, ECO revision
-# The stepping's 60 ps hold uncertainty and 1.0 ns transition limit are set in the
-# ECO constraints, which source the base constraints and tighten them.
+# The stepping's limits (60 ps of hold uncertainty, 1.0 ns transition) come from its own
+# limits file; the ECO constraints set the same figures on top of the base constraints.
 
-include = ["signoff/toa_engine.limits.toml", "signoff/toa_engine.power.toml", "signoff/toa_engine.coverage.toml"]
+include = ["signoff/toa_engine_eco.limits.toml", "signoff/toa_engine.power.toml", "signoff/toa_engine.coverage.toml"]
 design = "design.json"
 
 # Flat 170,000 cells with seven SRAMs: the tools need more time than at the default size

@@ -124,7 +124,8 @@ one by one with `make synth`, `make place`, `make cts`, `make groute`, `make dro
 with the trials `make cts-trial` and `make groute-trial`; `make checks` runs the project's own sign-off scripts and
 `make signoff` builds the base layout, runs the ECO beside the base's sign-off, then the ECO's sign-off once the
 base's has ended, and both revisions' own checks (`make checks`, `make checks-eco`). `make eco` runs the hold and
-transition ECO on the routed base (flow/eco.tcl, sign-off configuration `signoff/toa_engine_eco.toml`), and
+transition ECO on the routed base (flow/eco.tcl, sign-off configuration `signoff/toa_engine_eco.toml` with the
+stepping's limits in `signoff/toa_engine_eco.limits.toml`: 60 ps of hold uncertainty and a 1.0 ns transition), and
 `make handoff` (or `make handoff REVISION=eco`) writes the views that chip integration needs into `build/handoff/`,
 as [doc/integration.rst](doc/integration.rst) describes (see
 [flow/README.rst](flow/README.rst)). Results go to `build/`, which you can link to a cache folder; a stage
