@@ -284,7 +284,8 @@ Capture and framing
 The engine holds up to eight replies in flight. A reply is held from the transfer of its descriptor until one cycle
 after the transfer of its beat 1. ``desc_ready`` is 0 while eight are held, while the run bit is 0, and while
 ``rst_n`` is applied or being released. Because ``desc_ready`` is registered and counts a descriptor that may be
-transferred in the current cycle, it can also be 0 for single cycles while seven replies are held.
+transferred in the current cycle, it can also be 0 for single cycles while seven replies are held. In every other
+cycle it is 1, from the first cycle after the run bit is set.
 
 Capture takes the oldest descriptor whose windows it has not yet stored. It then expects the header of pulse 0 with
 that descriptor's tag, followed by eight sample beats, then pulse 1, and so on up to the count. While it searches for
@@ -339,7 +340,8 @@ circulates at a time.
      - write data, or read data on return, least significant byte first
    * - 6
      - status
-     - returned by the node that served the packet: bit 0 core in reset, bit 1 unknown address, bit 2 overrun, bits 7:3 zero
+     - returned by the node that served the packet: bit 0 core in reset, bit 1 unknown address (set only for an access
+       that the core acknowledged), bit 2 overrun, bits 7:3 zero
    * - 7
      - check
      - exclusive OR of bytes 0 to 6
@@ -353,8 +355,9 @@ set in the status of the held packet if the node serves it. Once the held packet
 is received normally behind the outgoing bytes. Bytes after the eighth while ``ring_in_valid`` stays 1 are ignored
 until it falls.
 
-A register access is carried to the core through a four-phase request and acknowledge handshake. It has no effect and
-returns status bit 0 when the core is in reset as the node starts it, or when the core enters reset before it ends.
+A register access is carried to the core through a four-phase request and acknowledge handshake. It has no effect
+(for a template write, see Resets) and returns status bit 0 when the core is in reset as the node starts it (at the
+``ring_clk`` edge after the one that takes its eighth byte), or when the core enters reset before it ends.
 An access abandoned before the core's acknowledge returns its data bytes unchanged. A read whose acknowledge has
 arrived returns its data, with status bit 0 if the core entered reset after the acknowledge.
 While ``ring_rst_n`` is applied the node drives ``ring_out_valid`` to 0 and reads nothing.
@@ -443,7 +446,9 @@ stopped until the host sets it again. The SRAM contents, the template included, 
 and ``res_valid`` are 0 while ``rst_n`` is 0 and for the two cycles of the synchronizer after it rises. A beat 0 already
 sent may lose its beat 1. The detector and the host keep their place in their streams, and capture finds the next
 reply by its tag as described under Capture and framing. The ring node keeps running. A register access that the node
-starts while the core is in reset, or during which the core enters reset, returns status bit 0 and has no effect.
+starts while the core is in reset, or during which the core enters reset, returns status bit 0 and has no effect,
+except that a ``TMPL_DATA`` write during which the core enters reset may or may not have stored its word. The core
+stores the word one cycle after it takes the access, at the edge at which its acknowledge rises.
 The core counts as in reset until the release of ``rst_n`` has passed a synchronizer into the ``ring_clk`` domain,
 which takes up to three ``ring_clk`` cycles.
 
@@ -487,6 +492,9 @@ Where requests meet
      - outcome
    * - template write while run is 1 or a reply is held
      - dropped, sticky ``STATUS`` bit 1 set, the lanes' template reads are untouched
+   * - ``WEIGHT_CFG`` or ``ENERGY_FLOOR`` written while replies are held
+     - each weight decision uses the value at its own time, so a reply can use the old value for its earlier
+       decisions and the new one for later ones
    * - run cleared while replies are held
      - accepted replies finish and are answered, then ``STATUS`` idle becomes 1
    * - descriptor offered while run is 0
