@@ -312,7 +312,10 @@ another lane is free. With four lanes a lane takes 1,591 cycles for a 16-pulse r
 24\ *n* cycles. Replies of 1 to 5 pulses can be answered more slowly than their lanes' schedule, because the residual
 unit is shared (specification, Schedule and throughput). Results leave in descriptor order, so a short reply behind a
 long one waits for it. A malformed descriptor takes no lane and is answered as soon as every earlier reply has been
-answered.
+answered. Beat 0 of its answer is valid (``res_valid`` set at a rising edge of ``clk``) at most 5 edges after the
+later of the descriptor's transfer and the transfer of the previous reply's beat 1. A reply whose window beats break
+the framing is answered at most 7 edges after the later of the transfer of the breaking beat and that of the
+previous reply's beat 1.
 
 Register ring
 -------------
