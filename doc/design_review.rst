@@ -72,7 +72,9 @@ In the last column, ``+test=`` names a testbench run, a module name an assertion
        and a reset between the two result beats pairs beats of different replies.
      - serious
      - Descriptors and window headers carry a reply tag, headers a pulse index and result beats a beat index.
-       After a core reset capture drops beats until pulse 0 of the reply that it expects.
+       After a core reset capture drops beats until pulse 0 of the reply that it expects, and takes a beat for a
+       reply only if the beat came no earlier than the reply's descriptor. The detector's tag rule (interface,
+       Window stream) keeps an earlier reply's beats from matching a later reply with the same tag.
      - ``+test=core_reset``: core resets after random window beats of a reply and one between the two result beats,
        with later replies checked against the model. ``+test=resets``. ``test_capture_drops_beats_before_pulse_zero``.
    * - R7

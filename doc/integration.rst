@@ -522,7 +522,9 @@ time, each packet addressed to node 0 (interface, Register ring):
 4. Write ``WEIGHT_CFG`` (0x04) and ``ENERGY_FLOOR`` (0x05) if the reset values do not suit your receiver.
 5. Write 1 to ``CTRL`` (0x00).
 
-``desc_ready`` stays 0 until run is 1, so the detector may offer its first descriptor at any time. A core reset
+``desc_ready`` stays 0 until run is 1, so the detector may offer its first descriptor at any time. The detector must
+offer a reply's window beats only after its descriptor has been transferred, and must choose tags by the rule under
+Window stream in the interface, so that no reply is fitted from another reply's beats after a core reset. A core reset
 clears the registers, so after it you repeat steps 4 and 5. The template survives it, and a reload needs run at 0
 and the engine idle.
 

@@ -142,8 +142,8 @@ The descriptor, window and result links use the same valid and ready handshake. 
 edge of ``clk`` at which both valid and ready are 1. The sender must not make valid wait for ready, and once valid is
 1 the sender must hold valid and the data stable until the beat is transferred. The engine's ready may change in any
 cycle. ``desc_ready`` and ``win_ready`` come straight from registers and never depend on a valid input in the same
-cycle. In particular the detector must not make ``desc_valid`` wait for ``win_ready``, because the engine accepts the
-window beats of a reply only after its descriptor.
+cycle. The detector must not make ``desc_valid`` wait for ``win_ready``, and it offers the window beats of a reply
+only after the reply's descriptor has been transferred (see Window stream).
 
 Descriptor
 ----------
@@ -166,7 +166,8 @@ Descriptor
      - ignored
    * - 59:56
      - tag
-     - reply tag, chosen by the detector. Consecutive replies must carry different tags
+     - reply tag, chosen by the detector. Consecutive replies must carry different tags, and the tag rule under
+       Window stream applies
    * - 63:60
      - channel
      - receiver channel, returned in the result
@@ -176,7 +177,19 @@ Window stream
 
 For each pulse the detector sends one header beat (``win_header`` = 1) and then eight sample beats
 (``win_header`` = 0), so a reply of *n* pulses takes 9\ *n* beats. Pulses are sent in index order from 0. A malformed
-descriptor may or may not be followed by window beats; the engine drops any that come.
+descriptor may or may not be followed by window beats, and the engine drops any that come.
+
+Two rules let capture tell the replies apart after a core reset and after a malformed descriptor:
+
+- The detector offers the first window beat of a reply only after the reply's descriptor has been transferred.
+- A descriptor's tag must differ from the tag of every earlier reply, malformed or not, of which a window beat is
+  still to be transferred at the edge at which the descriptor is transferred or later. A detector keeps this rule by
+  tracking which of its replies still have beats to send, choosing a free tag, and holding the descriptor while no
+  tag is free.
+
+Capture matches a beat only against descriptors transferred no later than the beat, so with these rules every beat
+that it takes for a reply belongs to that reply. Holding a descriptor for a free tag never stalls the link for good,
+because the engine takes and drops window beats whenever it holds no well-formed descriptor.
 
 .. list-table:: Header beat
    :header-rows: 1
@@ -293,12 +306,17 @@ pulse 0 it accepts and drops every beat that is not a header with index 0 and th
 pulse 0, every later beat of the reply must be of the expected kind, and every later header must carry the next index
 and the same tag. A beat that breaks this ends the reply. It is answered as malformed, and capture searches for
 pulse 0 of the next descriptor, starting with the beat that broke the framing. Capture searches in the same way after
-a core reset and after a malformed descriptor. ``win_ready`` is 0 while capture holds no well-formed descriptor whose
-windows are still to come, while no raw buffer is free, and during reset.
+a core reset and after a malformed descriptor. A beat is searched only for a descriptor that was transferred at the
+same edge as the beat or earlier. A beat that no held descriptor can use, because none was transferred by then, is
+dropped.
+
+While capture holds no well-formed descriptor whose windows are still to come, ``win_ready`` is 1 and every beat is
+taken and dropped. ``win_ready`` is 0 while no raw buffer is free, and during reset.
 
 The detector must send the window beats of every well-formed descriptor that the engine has accepted, in descriptor
 order. Capture searches for pulse 0 of the oldest such descriptor and drops every beat that does not match it, so if
-that pulse 0 never comes, capture keeps searching and the replies behind it are not answered.
+that pulse 0 never comes, capture keeps searching, the replies behind it are not answered, and a later reply with
+the same tag can be taken in its place.
 
 The raw SRAM holds three replies. Capture stores a reply while the interpolator reads an earlier one, so the window
 link is not stalled in steady state.
@@ -352,11 +370,11 @@ circulates at a time.
 The node stores a whole packet, and then sends it on ``ring_out`` in eight consecutive cycles with
 ``ring_out_valid`` at 1. It serves a packet whose node number is 0, whose done bit is 0 and whose check byte is right:
 it performs the access, then returns the packet with the done bit set, the read data (for a read), the status and a
-new check byte. Any other packet is passed on unchanged, reserved bits included. A packet that starts while the
-node still holds one (from its first byte until the held packet starts to leave) is dropped, and the overrun bit is
-set in the status of the held packet if the node serves it. Once the held packet has started to leave, a new packet
-is received normally behind the outgoing bytes. Bytes after the eighth while ``ring_in_valid`` stays 1 are ignored
-until it falls.
+new check byte. Any other packet is passed on unchanged, reserved bits included. A packet whose first byte is taken while the node
+still holds one, up to the edge before the one at which the held packet's byte 0 leaves, is dropped, and the overrun
+bit is set in the status of the held packet if the node serves it. A packet whose first byte is taken at that edge or
+later is received normally behind the outgoing bytes, and the node keeps ``ring_out_valid`` at 0 for at least one
+cycle between the two packets. Bytes after the eighth while ``ring_in_valid`` stays 1 are ignored until it falls.
 
 A register access is carried to the core through a four-phase request and acknowledge handshake. It has no effect
 (for a template write, see Resets) and returns status bit 0 when the core is in reset as the node starts it (at the
@@ -448,7 +466,8 @@ A core reset alone clears every reply in flight and every register, so the run b
 stopped until the host sets it again. The SRAM contents, the template included, are kept. ``desc_ready``, ``win_ready``
 and ``res_valid`` are 0 while ``rst_n`` is 0 and for the two cycles of the synchronizer after it rises. A beat 0 already
 sent may lose its beat 1. The detector and the host keep their place in their streams, and capture finds the next
-reply by its tag as described under Capture and framing. The ring node keeps running. A register access that the node
+reply by its tag as described under Capture and framing. The tag rule under Window stream keeps the beats of replies
+that the reset cleared from being taken for a later reply. The ring node keeps running. A register access that the node
 starts while the core is in reset, or during which the core enters reset, returns status bit 0 and has no effect,
 except that a ``TMPL_DATA`` write during which the core enters reset may or may not have stored its word. The core
 stores the word one cycle after it takes the access, at the edge at which its acknowledge rises.
@@ -502,14 +521,17 @@ Where requests meet
      - accepted replies finish and are answered, then ``STATUS`` idle becomes 1
    * - descriptor offered while run is 0
      - not accepted (``desc_ready`` 0) until run is set
-   * - window beats of a reply whose descriptor is not yet accepted
-     - not accepted (``win_ready`` 0) until a descriptor is held
+   * - window beats while no well-formed descriptor is held
+     - taken and dropped (``win_ready`` 1). The detector offers a reply's beats only after its descriptor
+   * - window beats transferred before a held descriptor
+     - never taken for that descriptor
    * - interpolator writing a lane's window buffer while the lane fits the other buffer
      - no conflict: each lane has two buffers, selected by address bit 8, handed over whole
    * - result link stalled
      - results wait in order, the lanes stall when their result is not taken, then capture stops accepting
    * - ring packet while the node holds a packet
-     - the new packet is dropped, the held packet returns with status bit 2
+     - the new packet is dropped, the held packet returns with status bit 2. A packet whose first byte comes as the
+       held packet's byte 0 leaves, or later, is kept and sent after a cycle with ``ring_out_valid`` at 0
    * - ring packet while the core is in reset
      - served with status bit 0, no effect
    * - register write and a read of the same register in one packet stream

@@ -158,9 +158,12 @@ module toa_capture (
     assign target_tag   = queue_tag[queue_read];
     assign target_count = queue_count[queue_read];
 
-    // Window beat buffer
+    // Window beat buffer. Each beat keeps the number of queued descriptors that were transferred before it
+    // (or with it), so that it is matched only against those, and a beat that none of them can use is
+    // dropped.
     logic        beat_header [BEAT_DEPTH];
     logic [31:0] beat_data   [BEAT_DEPTH];
+    logic [3:0]  beat_owners [BEAT_DEPTH];
     logic [1:0]  beat_write;
     logic [1:0]  beat_read;
     logic [2:0]  beat_used;
@@ -175,6 +178,22 @@ module toa_capture (
         if (beat_push) begin
             beat_header[beat_write] <= win_header_port;
             beat_data[beat_write]   <= win_data_port;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int i = 0; i < BEAT_DEPTH; i++) begin
+                beat_owners[i] <= 4'd0;
+            end
+        end else begin
+            for (int i = 0; i < BEAT_DEPTH; i++) begin
+                if (beat_push && beat_write == 2'(i)) begin
+                    beat_owners[i] <= queue_used_next;
+                end else if (queue_pop && beat_owners[i] != 4'd0) begin
+                    beat_owners[i] <= beat_owners[i] - 4'd1;
+                end
+            end
         end
     end
 
@@ -209,6 +228,7 @@ module toa_capture (
     // Framing of the beat at the head of the buffer
     logic        head_header;
     logic [31:0] head_data;
+    logic        head_stale;
     logic        head_ready;
     logic        found;
     logic [3:0]  expect_pulse;
@@ -222,7 +242,8 @@ module toa_capture (
 
     assign head_header = beat_header[beat_read];
     assign head_data   = beat_data[beat_read];
-    assign head_ready  = beat_used != 3'd0 && target_valid && slots_filled != 2'd3;
+    assign head_stale  = beat_used != 3'd0 && beat_owners[beat_read] == 4'd0;
+    assign head_ready  = beat_used != 3'd0 && !head_stale && slots_filled != 2'd3;
 
     assign header_ok   = head_header && head_data[23:20] == target_tag;
     // Qualify with head_ready, so that an empty beat buffer never reaches the ready logic
@@ -234,7 +255,7 @@ module toa_capture (
     assign reply_complete = beat_store && found && remaining == 8'd1;
 
     // A breaking beat stays at the head and starts the search for the next reply
-    assign beat_pop  = head_ready && !framing_break;
+    assign beat_pop  = head_stale || (head_ready && !framing_break);
     assign queue_pop = reply_complete || framing_break;
 
     assign break_valid = framing_break;
@@ -337,11 +358,14 @@ module toa_capture (
     assign beats_ahead    = beat_used_next + 3'(win_ready);
     assign next_in_target = !found_next || remaining_next > 8'(beats_ahead);
 
+    // With no descriptor queued every beat is dropped, so take them
     always_comb begin
         if (beats_ahead > 3'(BEAT_DEPTH - 1)) begin
             win_ready_next = 1'b0;
+        end else if (queue_used_next == 4'd0) begin
+            win_ready_next = 1'b1;
         end else if (next_in_target) begin
-            win_ready_next = queue_used_next != 4'd0 && slots_filled_next != 2'd3;
+            win_ready_next = slots_filled_next != 2'd3;
         end else begin
             win_ready_next = queue_used_next > 4'd1 && slots_filled_next < 2'd2;
         end
@@ -362,6 +386,8 @@ module toa_capture (
             else $error("toa_capture: more than eight replies held");
             assert (!(reply_complete && slots_filled == 2'd3))
             else $error("toa_capture: reply stored without a free slot");
+            assert (beat_used == 3'd0 || beat_owners[beat_read] <= queue_used)
+            else $error("toa_capture: beat owned by more descriptors than are queued");
         end
     end
 

@@ -23,7 +23,8 @@ module toa_ring_node (
         REQUEST,
         RELEASE,
         CONFIRM,
-        SEND
+        SEND,
+        PAUSE
     } state_t;
 
     state_t      state;
@@ -136,10 +137,15 @@ module toa_ring_node (
                 if (packet_done && serve_packet) begin
                     next_state = HOLD;
                 end else if (packet_done) begin
-                    next_state = SEND;
+                    next_state = PAUSE;
                 end else if (send_index == 3'd7) begin
                     next_state = IDLE;
                 end
+            end
+
+            // Keep ring_out_valid low for a cycle between two packets that are passed on back to back
+            PAUSE: begin
+                next_state = SEND;
             end
             default: begin
                 next_state = IDLE;

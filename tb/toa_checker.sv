@@ -6,12 +6,15 @@ module toa_checker
   input logic        rst_n,
   input logic        desc_valid,
   input logic        desc_ready,
+  input logic [63:0] desc_data,
   input int          desc_number,
+  input int          desc_serial,
   input logic [63:0] desc_expect0,
   input logic [63:0] desc_expect1,
   input logic        win_valid,
   input logic        win_ready,
   input int          win_number,
+  input int          win_serial,
   input logic        res_valid,
   input logic        res_ready,
   input logic [63:0] res_data,
@@ -21,6 +24,7 @@ module toa_checker
 );
 
   localparam int IN_FLIGHT = 8;
+  localparam int QUIET_EDGES = 4;
 
   typedef struct {
     int          number;
@@ -43,13 +47,24 @@ module toa_checker
   int answered_total = 0;
   int orphans = 0;
   int lost = 0;
-  int last_accepted = -1;
   int first_accepted = -1;
   longint cycle = 0;
   longint beat1_cycles [$];
   logic previous_valid = 1'b0;
   logic previous_ready = 1'b0;
   logic [63:0] previous_data = '0;
+
+  // Detector rules, by serial number of reply
+  logic [3:0] serial_tag [int];
+  int newest_with_tag [16];
+  int last_serial = -1;
+  logic [3:0] last_tag;
+  int quiet_edges = 0;
+  bit ready_reported = 0;
+
+  initial
+    foreach (newest_with_tag[i])
+      newest_with_tag[i] = -1;
 
   function automatic string reply_name(int number);
     return $sformatf("reply %0d of set %s", number, set_name);
@@ -92,8 +107,13 @@ module toa_checker
     cycle++;
     if (!rst_n)
       release_edges = 0;
-    else if (release_edges < 3)
+    else if (release_edges < QUIET_EDGES)
       release_edges++;
+
+    // Check that the detector offers a beat only after the edge at which its descriptor was transferred
+    if (armed && win_valid && win_serial > last_serial)
+      fail($sformatf("detector offers a window beat of reply %0d (serial %0d) before its descriptor is transferred",
+                     win_number, win_serial));
 
     // Check the reset state of the link ports
     if (armed && release_edges <= 2)
@@ -107,19 +127,26 @@ module toa_checker
     if (armed && desc_ready && run_known_zero)
       fail("desc_ready is 1 while the run bit is 0");
     if (armed && desc_valid && desc_ready) begin
+      check_tag(desc_serial, desc_data[59:56]);
       pending.push_back('{desc_number, desc_expect0, desc_expect1});
       accepted++;
       if (first_accepted < 0)
         first_accepted = desc_number;
-      if (desc_number > last_accepted)
-        last_accepted = desc_number;
     end
 
-    // Check the window link
-    if (armed && win_ready && accepted == 0)
-      fail("win_ready is 1 while no descriptor has been accepted since reset");
-    if (armed && win_valid && win_ready && win_number > last_accepted)
-      fail($sformatf("window beat of %s accepted before its descriptor", reply_name(win_number)));
+    // Check the window link. With no reply held, capture takes every beat and drops it.
+    if (rst_n && quiet())
+      quiet_edges++;
+    else
+      quiet_edges = 0;
+    if (quiet_edges <= QUIET_EDGES)
+      ready_reported = 0;
+    if (armed && release_edges >= QUIET_EDGES && quiet_edges > QUIET_EDGES && !win_ready && !ready_reported) begin
+      fail($sformatf("win_ready is 0 although no reply has been held for %0d cycles", quiet_edges - 1));
+      ready_reported = 1;
+    end
+    if (armed && win_valid && win_ready)
+      check_beat_tag(win_serial, win_number);
 
     // Check that an offered result beat is held
     if (armed && rst_n && !reset_seen && previous_valid && !previous_ready)
@@ -134,6 +161,29 @@ module toa_checker
     previous_data = res_data;
     reset_seen = 0;
   end
+
+  // Check that consecutive replies differ in tag, and note the newest reply of each tag
+  function automatic void check_tag(int serial, logic [3:0] tag);
+    if (last_serial >= 0 && tag == last_tag)
+      fail($sformatf("descriptor %0d carries tag %0d, as does the descriptor before it", serial, tag));
+    serial_tag[serial] = tag;
+    newest_with_tag[tag] = serial;
+    last_serial = serial;
+    last_tag = tag;
+  endfunction
+
+  // Check that no later descriptor with the same tag was transferred at or before this beat's edge
+  function automatic void check_beat_tag(int serial, int number);
+    logic [3:0] tag;
+    if (!serial_tag.exists(serial)) begin
+      fail($sformatf("window beat of reply %0d (serial %0d) transferred without its descriptor", number, serial));
+      return;
+    end
+    tag = serial_tag[serial];
+    if (newest_with_tag[tag] > serial)
+      fail($sformatf("window beat of reply %0d (serial %0d, tag %0d) transferred after descriptor %0d of the same tag",
+                     number, serial, tag, newest_with_tag[tag]));
+  endfunction
 
   // Compare a result beat with the model, in descriptor order
   function automatic void take_result(logic [63:0] beat);

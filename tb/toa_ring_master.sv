@@ -12,6 +12,7 @@ module toa_ring_master
   typedef struct {
     logic [63:0] bytes;
     int          length;
+    real         first_ns;
     real         time_ns;
   } ring_packet_t;
 
@@ -19,6 +20,9 @@ module toa_ring_master
   logic [63:0] receive_bytes = '0;
   int receive_count = 0;
   real byte0_time = 0.0;
+  real receive_start = 0.0;
+  bit next_armed = 0;
+  int valid_run = 0;
   int return_timeout = 200;
   bit partial_allowed = 0;
   event byte0_driven;
@@ -37,22 +41,35 @@ module toa_ring_master
     return ring_packet::make(write, address, data, node, done);
   endfunction
 
-  // Collect returned bytes
+  // Collect returned bytes as the next node takes them. It starts a packet only after a cycle with ring_out_valid
+  // at 0, and ignores bytes after the eighth until valid falls.
   always @(posedge ring_clk) begin
     if (ring_out_valid) begin
-      receive_bytes[8 * receive_count +: 8] = ring_out_data;
-      receive_count++;
-      if (receive_count == 8) begin
-        returned.push_back('{receive_bytes, 8, $realtime});
+      valid_run++;
+      if (valid_run == 9)
+        fail("ring_out_valid is 1 for more than eight cycles, so the next node loses the packet behind");
+      if (next_armed) begin
+        if (receive_count == 0)
+          receive_start = $realtime;
+        receive_bytes[8 * receive_count +: 8] = ring_out_data;
+        receive_count++;
+      end
+      if (next_armed && receive_count == 8) begin
+        returned.push_back('{receive_bytes, 8, receive_start, $realtime});
         receive_count = 0;
         receive_bytes = '0;
+        next_armed = 0;
       end
-    end else if (receive_count > 0) begin
-      if (!partial_allowed)
-        fail($sformatf("ring returned a packet of %0d bytes", receive_count));
-      returned.push_back('{receive_bytes, receive_count, $realtime});
+    end else begin
+      if (receive_count > 0) begin
+        if (!partial_allowed)
+          fail($sformatf("ring returned a packet of %0d bytes", receive_count));
+        returned.push_back('{receive_bytes, receive_count, receive_start, $realtime});
+      end
       receive_count = 0;
       receive_bytes = '0;
+      valid_run = 0;
+      next_armed = 1;
     end
   end
 

@@ -26,9 +26,11 @@ module toa_tb;
   logic        win_header;
   logic [31:0] win_data;
   int          desc_number;
+  int          desc_serial;
   logic [63:0] desc_expect0;
   logic [63:0] desc_expect1;
   int          win_number;
+  int          win_serial;
 
   // Result link
   logic        res_valid;
@@ -80,9 +82,11 @@ module toa_tb;
     .win_header   (win_header),
     .win_data     (win_data),
     .desc_number  (desc_number),
+    .desc_serial  (desc_serial),
     .desc_expect0 (desc_expect0),
     .desc_expect1 (desc_expect1),
-    .win_number   (win_number)
+    .win_number   (win_number),
+    .win_serial   (win_serial)
   );
 
   toa_host host (
@@ -105,12 +109,15 @@ module toa_tb;
     .rst_n          (rst_n),
     .desc_valid     (desc_valid),
     .desc_ready     (desc_ready),
+    .desc_data      (desc_data),
     .desc_number    (desc_number),
+    .desc_serial    (desc_serial),
     .desc_expect0   (desc_expect0),
     .desc_expect1   (desc_expect1),
     .win_valid      (win_valid),
     .win_ready      (win_ready),
     .win_number     (win_number),
+    .win_serial     (win_serial),
     .res_valid      (res_valid),
     .res_ready      (res_ready),
     .res_data       (res_data),
@@ -429,10 +436,205 @@ module toa_tb;
     set_traffic(20, 20, 1, 90);
     play_set("fullscale");
     end_checks(0);
+
+    // Compose streams from the short replies of the fullscale set
+    set_traffic(0, 0, 0, 100);
+    test_stale_pulse();
+    end_checks(0);
+    set_traffic(10, 10, 1, 90);
+    test_tags_taken();
+    end_checks(0);
+  endtask
+
+  // Compose streams
+  task automatic load_list(string name, bench_reply list [$]);
+    detector.load_list(name, list);
+    scoreboard.set_name = name;
+  endtask
+
+  function automatic logic [63:0] random_descriptor(logic [3:0] tag, logic [4:0] count);
+    return {4'(random_below(16)), tag, 3'd0, count, 16'(random_below(65536)), 32'(next_random(random_state))};
+  endfunction
+
+  function automatic void add_pulse(bench_reply reply, logic [3:0] tag, int samples);
+    reply.beats.push_back(header_beat(16'(random_below(40000)), 4'd0, tag));
+    for (int i = 0; i < samples; i++)
+      reply.beats.push_back({1'b0, next_random(random_state)});
+  endfunction
+
+  // Drop a stream that stalls, and reset the core, so that the phases after it start clean
+  task automatic abandon_stream(string what);
+    note($sformatf("%s: stream stalled, dropping it under a core reset", what));
+    clear_of_edges();
+    rst_n = 1'b0;
+    detector.abandon();
+    #(core_reset_minimum());
+    clear_of_edges();
+    rst_n = 1'b1;
+    recover_core(0, 0);
+  endtask
+
+  function automatic bit list_done();
+    return detector.desc_accepted == detector.reply_total && detector.drained() && scoreboard.quiet();
+  endfunction
+
+  // Wait until every reply of the stream is answered, or drop the stream
+  task automatic finish_list(string what, int timeout_cycles);
+    int cycles;
+    cycles = 0;
+    while (!list_done() && cycles < timeout_cycles) begin
+      @(posedge clk);
+      cycles++;
+    end
+    if (list_done()) begin
+      note($sformatf("%s: every reply answered", what));
+      return;
+    end
+    fail($sformatf("%s: stalled with %0d of %0d descriptors and %0d of %0d window beats sent, %0d replies held",
+                   what, detector.desc_accepted, detector.reply_total, detector.beat_next, detector.beat_total,
+                   scoreboard.pending.size()));
+    abandon_stream(what);
+  endtask
+
+  // Append a cut reply, a malformed descriptor followed by pulse 0 of its tag and a few sample beats, a malformed
+  // descriptor without beats, and a reply that takes the tag of the first malformed one. The one without beats
+  // goes between the two, because consecutive replies must differ in tag.
+  function automatic void add_tag_reuse(ref bench_reply list [$], input logic [3:0] tag, input int cut_reply,
+                                        input int kept_beats, input int samples, input logic [4:0] count,
+                                        input int reuse_reply);
+    bench_reply reply;
+
+    // Cut reply, answered as malformed
+    reply = detector.reply_of_set(cut_reply);
+    while (reply.beats.size() > kept_beats)
+      void'(reply.beats.pop_back());
+    reply.retag(tag);
+    reply.answer[0] = malformed_beat0(reply.descriptor);
+    reply.answer[1] = malformed_beat1(reply.descriptor);
+    reply.tag_rule = FIXED_TAG;
+    list.push_back(reply);
+
+    // Malformed descriptor with pulse 0 of its tag
+    reply = malformed_reply(random_descriptor(tag + 4'd1, count), FIXED_TAG);
+    add_pulse(reply, tag + 4'd1, samples);
+    list.push_back(reply);
+
+    // Malformed descriptor without beats
+    list.push_back(malformed_reply(random_descriptor(tag + 4'd2, 5'd0), FIXED_TAG));
+
+    // Reply with the tag of the malformed pulse, whose beats must not be taken from it
+    reply = detector.reply_of_set(reuse_reply);
+    reply.retag(tag + 4'd1);
+    reply.tag_rule = FIXED_TAG;
+    list.push_back(reply);
+  endfunction
+
+  // A reply whose last pulse never comes, then a malformed descriptor with the start of a pulse of its tag, then
+  // a descriptor that takes that tag once those beats are sent. Capture must drop the malformed descriptor's
+  // beats, because they came before the descriptor that carries their tag.
+  task automatic test_stale_pulse();
+    bench_reply list [$];
+    bench_reply reply;
+    logic [3:0] tag;
+    logic [4:0] counts [3] = '{5'd0, 5'd17, 5'd31};
+    note("cut reply, then a malformed descriptor with the start of a pulse of its tag, then that tag reused");
+    detector.load(cases, "fullscale");
+    tag = detector.last_tag;
+    for (int samples = 1; samples <= 3; samples++) begin
+      add_tag_reuse(list, tag + 4'd1, 8 + samples, detector.beats_of(8 + samples) - 9, samples, counts[samples - 1],
+                    11 + samples);
+      tag += 4'd2;
+    end
+
+    list.push_back(detector.reply_of_set(15));
+    load_list("stale pulse", list);
+    detector.streaming = 1;
+    finish_list("stale pulse", 40000);
+    detector.streaming = 0;
+
+    // Repeat with a chain of replies cut after their first header, whose descriptors are sent before any beat.
+    // Each header then breaks the reply before it and waits a cycle at the head of the beat buffer, so that the
+    // malformed pulse is still buffered when the first beat of the reply that reuses its tag is taken. The
+    // malformed pulse is a header alone, because with sample beats behind it that reply comes a cycle too late.
+    // The first reply of the chain keeps 0 to 3 sample beats, so that the malformed header takes each place of
+    // the beat buffer in turn.
+    for (int shift = 0; shift < 4; shift++) begin
+      note($sformatf("the same behind a chain of replies cut after their first header, shifted by %0d beats", shift));
+      detector.load(cases, "fullscale");
+      list.delete();
+      tag = detector.last_tag;
+      for (int i = 0; i < 4; i++) begin
+        reply = detector.reply_of_set(9 + i);
+        while (reply.beats.size() > (i == 0 ? 1 + shift : 1))
+          void'(reply.beats.pop_back());
+        reply.retag(tag + 4'd1 + 4'(i));
+        reply.answer[0] = malformed_beat0(reply.descriptor);
+        reply.answer[1] = malformed_beat1(reply.descriptor);
+        reply.tag_rule = FIXED_TAG;
+        list.push_back(reply);
+      end
+      add_tag_reuse(list, tag + 4'd5, 13, 1, 0, 5'd20, 14);
+      list.push_back(detector.reply_of_set(15));
+      load_list($sformatf("stale pulse behind breaks %0d", shift), list);
+      detector.hold_windows = 1;
+      detector.streaming = 1;
+      for (int i = 0; i < 20000 && detector.desc_accepted < 7; i++)
+        @(posedge clk);
+      check(detector.desc_accepted == 7, $sformatf("%0d of the 7 descriptors before the reused tag accepted",
+                                                   detector.desc_accepted));
+      detector.hold_windows = 0;
+      finish_list($sformatf("stale pulse behind breaks %0d", shift), 40000);
+      detector.streaming = 0;
+    end
+  endtask
+
+  // Sixteen malformed descriptors, one of each tag, each followed by a pulse of its tag, then well-formed replies
+  // that must wait for a free tag. The beats are held back until the malformed descriptors are answered, so
+  // capture must take and drop them with no reply held.
+  task automatic test_tags_taken();
+    bench_reply list [$];
+    bench_reply reply;
+    logic [3:0] tag;
+    logic [4:0] counts [4] = '{5'd0, 5'd17, 5'd24, 5'd31};
+    int wells [6] = '{9, 10, 13, 14, 22, 25};
+    int waits;
+    int target;
+    note("sixteen malformed descriptors, each with a pulse of its tag, then replies that wait for a free tag");
+    detector.load(cases, "fullscale");
+    tag = detector.last_tag;
+    for (int i = 0; i < 16; i++) begin
+      tag += 4'd1;
+      reply = malformed_reply(random_descriptor(tag, counts[i % 4]), FIXED_TAG);
+      add_pulse(reply, tag, 8);
+      list.push_back(reply);
+    end
+    foreach (wells[i])
+      list.push_back(detector.reply_of_set(wells[i]));
+    load_list("tags taken", list);
+
+    // Send the malformed descriptors with the window stream held
+    waits = detector.tag_waits;
+    target = scoreboard.answered_total + 16;
+    detector.hold_windows = 1;
+    detector.streaming = 1;
+    for (int i = 0; i < 20000 && scoreboard.answered_total < target; i++)
+      @(posedge clk);
+    repeat (50) @(posedge clk);
+    check(scoreboard.answered_total >= target && detector.desc_accepted == 16,
+          $sformatf("tags taken: %0d descriptors sent and %0d answered, expected 16 malformed answered first",
+                    detector.desc_accepted, scoreboard.answered_total + 16 - target));
+    check(detector.tag_waits > waits && !desc_valid, "tags taken: the detector did not wait for a free tag");
+    note($sformatf("tags taken: 16 malformed descriptors answered, the detector has waited %0d cycles for a tag",
+                   detector.tag_waits - waits));
+
+    // Release the beats
+    detector.hold_windows = 0;
+    finish_list("tags taken", 60000);
+    detector.streaming = 0;
   endtask
 
   // Read CTRL first, then restore the configuration and the run bit
-  task automatic recover_core(bit check_values);
+  task automatic recover_core(bit check_values, bit catch_up = 1);
     logic [31:0] value;
     ring.read(CTRL, value);
     check(value == 32'h0, $sformatf("CTRL reads 0x%0h after a core reset", value));
@@ -447,11 +649,12 @@ module toa_tb;
     ring.write(WEIGHT_CFG, detector.config_words[0]);
     ring.write(ENERGY_FLOOR, detector.config_words[1]);
     start_run();
-    wait_caught_up(100000);
+    if (catch_up)
+      wait_caught_up(100000);
   endtask
 
-  // Wait until the window stream has reached the first reply accepted after a core reset. The next core
-  // reset must not come earlier, because the lag would grow past sixteen replies and a tag would recur in it.
+  // Wait until the window stream has reached the first reply accepted after a core reset, so that the next
+  // reset cuts a reply that capture stores rather than beats that it drops
   task automatic wait_caught_up(int timeout_cycles);
     for (int i = 0; i < timeout_cycles && detector.streaming && !(scoreboard.first_accepted >= 0 &&
          detector.next_beat_reply() >= scoreboard.first_accepted); i++)
@@ -463,9 +666,7 @@ module toa_tb;
   // Start a set that repeats until the stream is stopped
   task automatic start_endless(string name);
     detector.load(cases, name);
-    detector.repeat_set = detector.can_repeat();
-    if (!detector.repeat_set)
-      note($sformatf("set %s cannot repeat, because its tags do not count up by one", name));
+    detector.repeat_set = 1;
     scoreboard.set_name = name;
     configure();
     start_run();
@@ -518,8 +719,98 @@ module toa_tb;
     recover_core(0);
     check(scoreboard.orphans > 0, "no orphaned beat 0 after the reset between result beats");
     wait_replies(6, 100000);
+    test_resets_before_beats();
     finish_endless();
     note($sformatf("%0d replies lost to core resets, %0d orphaned beat 0", scoreboard.lost, scoreboard.orphans));
+    test_tag_after_reset();
+    end_checks(0);
+  endtask
+
+  // Two core resets, each while eight replies are held and none of their beats has been sent. Sixteen replies
+  // then have beats to send, every tag is taken, and the detector must wait until capture has dropped some.
+  task automatic test_resets_before_beats();
+    int waits;
+    int target;
+    note("two core resets, each with eight replies held and none of their beats sent");
+    stop_stream(20000);
+    wait_answered(200000);
+    detector.hold_windows = 1;
+    for (int round = 0; round < 2; round++) begin
+      detector.streaming = 1;
+      for (int i = 0; i < 20000 && scoreboard.pending.size() < 8; i++)
+        @(posedge clk);
+      check(scoreboard.pending.size() == 8, $sformatf("%0d replies held before core reset %0d, expected 8",
+                                                       scoreboard.pending.size(), round + 1));
+      repeat (1 + random_below(20)) @(posedge clk);
+      #(random_fraction(0.1, 0.9) * clk_period);
+      note($sformatf("core reset %0d with %0d replies held and their beats not sent", round + 1,
+                     scoreboard.pending.size()));
+      pulse_core_reset(core_reset_minimum());
+      recover_core(0, 0);
+    end
+
+    // Every tag now has beats to send
+    waits = detector.tag_waits;
+    repeat (100) @(posedge clk);
+    check(detector.tag_waits > waits && scoreboard.accepted == 0,
+          "a descriptor was sent while sixteen replies had beats to send");
+    note($sformatf("detector waits for a tag with %0d replies' beats to send",
+                   detector.desc_offered - detector.next_beat_reply()));
+
+    // Release the beats, which capture drops, and check the replies after them
+    target = scoreboard.answered_total + 4;
+    detector.hold_windows = 0;
+    for (int i = 0; i < 60000 && scoreboard.answered_total < target; i++)
+      @(posedge clk);
+    if (scoreboard.answered_total < target) begin
+      fail($sformatf("%0d replies answered after two core resets with sixteen replies' beats to send, expected 4",
+                     scoreboard.answered_total + 4 - target));
+      abandon_stream("resets before beats");
+    end
+  endtask
+
+  // Replies A and B, a core reset, then C, whose tag the detector chooses while the beats of A and B are still
+  // to be sent. C prefers the tag of A and must be given another.
+  task automatic test_tag_after_reset();
+    bench_reply list [$];
+    logic [3:0] first_tag;
+    note("replies A and B, a core reset, then C preferring the tag of A");
+    detector.load(cases, "mixed");
+    first_tag = detector.last_tag == 4'd3 ? 4'd5 : 4'd3;
+    list.push_back(detector.reply_of_set(19));
+    list.push_back(detector.reply_of_set(16));
+    list.push_back(detector.reply_of_set(20));
+    list.push_back(detector.reply_of_set(11));
+    list[0].retag(first_tag);
+    list[0].tag_rule = FIXED_TAG;
+    list[1].retag(4'd9);
+    list[1].tag_rule = FIXED_TAG;
+    list[2].retag(first_tag);
+    list[2].tag_rule = PREFER_TAG;
+    load_list("tag after reset", list);
+
+    // Send A and B with their beats held
+    detector.hold_windows = 1;
+    detector.offer_limit = 2;
+    detector.streaming = 1;
+    for (int i = 0; i < 20000 && detector.desc_accepted < 2; i++)
+      @(posedge clk);
+    check(detector.desc_accepted == 2, "replies A and B not accepted");
+    pulse_core_reset(core_reset_minimum());
+    recover_core(0, 0);
+
+    // Send C, then the beats of A, B and C
+    detector.offer_limit = 3;
+    for (int i = 0; i < 20000 && detector.desc_accepted < 3; i++)
+      @(posedge clk);
+    check(detector.desc_accepted == 3, "reply C not accepted after the core reset");
+    note($sformatf("A has tag %0d, B tag %0d, C tag %0d", detector.reply_tag[0], detector.reply_tag[1],
+                   detector.reply_tag[2]));
+    check(detector.reply_tag[2] != detector.reply_tag[0], "C carries the tag of A while A has beats to send");
+    detector.offer_limit = 32'h7FFF_FFFF;
+    detector.hold_windows = 0;
+    finish_list("tag after reset", 40000);
+    detector.streaming = 0;
   endtask
 
   // Round trip of a packet, from driving byte 0 to taking the last returned byte, in ring cycles
@@ -831,6 +1122,68 @@ module toa_tb;
     ring.expect_register(TMPL_ADDR, (lead >= 0 && !pass_on) ? second_value : first_value, {"TMPL_ADDR after a ", what});
   endtask
 
+  // Send a read of ID, then a second packet whose byte 0 the node takes at the edge at which the returned read
+  // starts to leave. The node must keep ring_out_valid at 0 for a cycle between the two, so that the next node
+  // takes both. The edge moves with the core handshake, so the gap is corrected and the trial repeated.
+  task automatic packet_at_launch(bit pass_on);
+    logic [63:0] first;
+    logic [63:0] second;
+    logic [31:0] value;
+    real leaving;
+    real idle;
+    int lead;
+    int gap;
+    bit hit;
+    string what;
+    value = pass_on ? 32'h0B5 : 32'h0C6;
+    what = pass_on ? "packet for node 5" : "write for node 0";
+    first = ring.make_packet(0, ID, 32'h0);
+    second = ring.make_packet(1, TMPL_ADDR, value, pass_on ? 4'd5 : 4'd0);
+    ring.write(TMPL_ADDR, 32'h0);
+    gap = 7;
+    hit = 0;
+    for (int attempt = 0; attempt < 8 && !hit; attempt++) begin
+      ring.discard_returns();
+      ring.send(first);
+      repeat (gap) @(posedge ring_clk);
+      ring.send(second);
+      for (int i = 0; i < ring.return_timeout && ring.returned.size() < 2; i++)
+        @(posedge ring_clk);
+      repeat (20) @(posedge ring_clk);
+      if (ring.returned.size() == 0) begin
+        fail({"read of ID not returned ahead of a ", what});
+        return;
+      end
+      leaving = ring.returned[0].time_ns - 8.0 * ring_period;
+      lead = int'((ring.byte0_time + ring_period - leaving) / ring_period);
+      note($sformatf("%s taken %0d cycles after the read of ID starts to leave", what, lead));
+      ring.check_served({"read of ID ahead of a ", what}, first, ring.returned[0].bytes, 1);
+      if (lead == 0) begin
+        hit = 1;
+        check(ring.returned[0].bytes[47:16] == ID_VALUE && ring.returned[0].bytes[55:48] == 8'h00,
+              $sformatf("read of ID ahead of a %s returned 0x%016h", what, ring.returned[0].bytes));
+        check(ring.returned.size() == 2,
+              $sformatf("%0d packets reached the next node with a %s taken as the read of ID left, expected 2",
+                        ring.returned.size(), what));
+        if (ring.returned.size() == 2) begin
+          idle = ring.returned[1].first_ns - ring.returned[0].time_ns;
+          check(idle > 1.5 * ring_period, $sformatf("ring_out_valid stays 1 between the read of ID and a %s", what));
+          if (pass_on)
+            check(ring.returned[1].bytes == second, $sformatf("%s returned as 0x%016h", what, ring.returned[1].bytes));
+          else
+            ring.check_served(what, second, ring.returned[1].bytes, 0);
+        end
+      end else begin
+        gap -= lead;
+        if (gap < 1)
+          gap = 1;
+      end
+      ring.returned.delete();
+    end
+    check(hit, {"no ", what, " taken at the edge at which the read of ID starts to leave"});
+    ring.expect_register(TMPL_ADDR, pass_on ? 32'h0 : value, {"TMPL_ADDR after a ", what, " behind a read of ID"});
+  endtask
+
   // Register access types, reset values, pass-on and overrun rules, and the reply counters
   task automatic test_ring();
     logic [31:0] value;
@@ -954,6 +1307,11 @@ module toa_tb;
                                 pass_on));
     end
 
+    // Packet right behind a returned read
+    note("packet taken as a returned read of ID starts to leave");
+    packet_at_launch(1);
+    packet_at_launch(0);
+
     // Ring reset while a packet returns
     note("ring reset during a return");
     ring.partial_allowed = 1;
@@ -1046,8 +1404,8 @@ module toa_tb;
   endfunction
 
   task automatic finish_run();
-    note($sformatf("%0d checks, %0d failures, %0d replies answered", bench_report::checks, bench_report::failures,
-                   scoreboard.answered_total));
+    note($sformatf("%0d checks, %0d failures, %0d replies answered, %0d cycles waited for a free tag",
+                   bench_report::checks, bench_report::failures, scoreboard.answered_total, detector.tag_waits));
     if (bench_report::failures == 0 && bench_report::checks > 0)
       $display("BENCH PASS");
     else

@@ -96,6 +96,33 @@ package toa_tb_pkg;
     return state;
   endfunction
 
+  // Tag rules of the detector
+  localparam int ROTATE_TAG = 0;
+  localparam int PREFER_TAG = 1;
+  localparam int FIXED_TAG = 2;
+
+  // One reply of a composed stream
+  class bench_reply;
+    logic [63:0] descriptor;
+    logic [63:0] answer [2];
+    logic [32:0] beats [$];
+    int tag_rule = ROTATE_TAG;
+
+    // Give the reply another tag, and move its headers with it
+    function void retag(logic [3:0] tag);
+      logic [3:0] shift;
+      shift = tag - descriptor[59:56];
+      descriptor[59:56] = tag;
+      foreach (beats[i])
+        if (beats[i][32])
+          beats[i][23:20] += shift;
+    endfunction
+  endclass
+
+  function automatic logic [32:0] header_beat(logic [15:0] offset, logic [3:0] index, logic [3:0] tag);
+    return {1'b1, 8'd0, tag, index, offset};
+  endfunction
+
   // Build the malformed answer of a descriptor
   function automatic logic [63:0] malformed_beat0(logic [63:0] descriptor);
     logic [63:0] beat;
@@ -115,6 +142,16 @@ package toa_tb_pkg;
     beat[60:57] = descriptor[59:56];
     beat[63] = 1'b1;
     return beat;
+  endfunction
+
+  function automatic bench_reply malformed_reply(logic [63:0] descriptor, int rule);
+    bench_reply reply;
+    reply = new();
+    reply.descriptor = descriptor;
+    reply.answer[0] = malformed_beat0(descriptor);
+    reply.answer[1] = malformed_beat1(descriptor);
+    reply.tag_rule = rule;
+    return reply;
   endfunction
 
   // Report every field in which a result beat differs

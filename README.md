@@ -63,7 +63,10 @@ commit message. Three changes followed, each for setup paths that a run showed, 
 unchanged: 9985e76 registers the residual unit's datapath selects a cycle early, one copy per slice, ff89c58 does
 the same for the fit lane's shared multiplier operand selects, and 3bcf84e registers the lanes' clock-gate enables,
 the solve start and the model multiplier's selects from their next-state terms (assertions, an induction proof and a
-cycle-exact comparison show them equal to the old signals).
+cycle-exact comparison show them equal to the old signals). A fourth change mends two interface bugs that failing
+tests showed: capture matches a window beat only against descriptors transferred no later than the beat and takes
+and drops beats while it holds no descriptor, with two detector rules under Window stream in the interface, and the
+ring node leaves a cycle between two packets passed on back to back.
 
 ![Final layout of run rel4's base: the SRAM rows along the south and north edges, signal and clock wires between them](runs/rel4_routed.png)
 
