@@ -1423,8 +1423,20 @@ proc settle_routed {name odb sdc corners setup_margin hold_margin slew_margin se
     # antenna diodes) at 1.52 ns against 1.5 ns. Each net still over its limit on
     # its own route gets a repeater where half of its routed wire lies behind.
     repeat_long_routes 1000 sky130_fd_sc_hd__buf_12 $::stage_dir/${name}_settle_slew_left.rpt 0.5 $detours
-    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns 20 -max_passes 200 \
-        -max_buffer_percent 1 {*}$setup_args
+    # Repair setup, and again without rebuffering if a net's global route is broken
+    # On run rel6's post-route settle, repair_timing stopped with RSZ-0074 on a net whose
+    # incremental global route reached one of its two pins (g_lane[3].u_lane/_00580_).
+    # The second pass keeps the moves of the first and leaves out only the moves that
+    # build buffer trees on global routes.
+    set setup_options [list -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns 20 -max_passes 200 \
+        -max_buffer_percent 1 {*}$setup_args]
+    if {[catch {repair_timing {*}$setup_options} message]} {
+        if {![string match "*RSZ-0074*" $message]} {
+            error $message
+        }
+        puts "flow: setup repair stopped on a broken global route (RSZ-0074), repeated without rebuffering"
+        repair_timing {*}$setup_options -skip_buffering
+    }
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1
     set mended [mend_hold_endpoints $corners $hold_margin]
     puts "flow: $mended delay cells added after hold repair"
