@@ -680,3 +680,35 @@ placement or global-route parasitics. Area counts cells, taps and SRAMs. Figures
      - 0
      - SIGNOFF PASS with the release bars (30 checks, lock and record among them)
      - inputs equal rel5's base by checksum (GDS apart from its header dates)
+   * - rel6 (f80b014, capture and ring-node mends; 12 threads), rel6.rst
+     - tree stage
+     - -0.054
+     - -0.109
+     - ss +0.282, ff +0.042
+     - not run
+     - not run
+     - clock insertion 3.576 ns, skew 0.694 ns (placement parasitics)
+   * - same
+     - global route, two repair rounds
+     - -0.994
+     - -15.620
+     - ss +0.273, ff -0.058
+     - 0 (1 left by the last repair round)
+     - not run
+     - 110 slew and capacitance pins
+   * - same, post-route repair on the kit's extraction of droute.odb (the detailed route ended with no router or antenna violation)
+     - post-route repair (before its route)
+     - -0.517 before, +0.021 after (changed nets on placement estimates)
+     - -2.833 before, 0 after
+     - ss +0.290, ff +0.030
+     - 
+     - 0 router violations after the detailed route
+     - 88 slew and 5 capacitance pins before repair, none after
+   * - same, post-route stage with two settle rounds (retry of 5ddb6fd), fill and GDS
+     - final (not signed off)
+     - -0.102 on the second round's extraction, +0.024 after its repair (estimates)
+     - -0.267 before the second round's repair
+     - ss +0.362, ff +0.034
+     -
+     - no router violation
+     - no slew or capacitance pin on the settle rounds' extraction

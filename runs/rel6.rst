@@ -1,0 +1,162 @@
+Run rel6: the layout of the capture and ring-node mends
+=======================================================
+
+Run rel6 lays out commit f80b014, whose RTL mends window capture (a beat is matched only against descriptors
+transferred no later than it, and beats are taken and dropped while no descriptor is held) and the ring node (a
+cycle with ``ring_out_valid`` at 0 between two packets passed on back to back). The flow scripts and constraints
+are rel5's (2054d3f). The run is ``make layout`` at 12 threads in a clean clone (``/var/cache/toa/rel6``), started
+at 11:36 UTC on 2026-12-27 from the clone of the commit before, with the two RTL files of f80b014 copied in; at
+13:25 the clone was moved to f80b014 itself, whose RTL is the same byte for byte, so no stage's hash changed. The
+machine had been replaced since rel5. Every figure is at ss unless a corner is named.
+
+Stages
+------
+
+.. list-table:: Stage times of run rel6 (12 threads; rel5 for comparison)
+   :header-rows: 1
+
+   * - stage
+     - rel6 (s)
+     - rel5 (s)
+   * - synthesis
+     - 308
+     - 165
+   * - floorplan, pins, taps, grid, scan replacement
+     - 64
+     - 40
+   * - global placement and scan stitching
+     - 590
+     - 253
+   * - repair
+     - 1,183
+     - 561
+   * - detailed placement
+     - 139
+     - 48
+   * - clock tree
+     - 484
+     - 230
+   * - global route with two repair rounds
+     - 8,809
+     - 3,175
+   * - detailed route with antenna rounds
+     - 3,257
+     - 4,266
+
+Every stage took two to three times rel5's time with the same scripts and thread count. ``top`` showed up to 23%
+of the processors' time stolen by the host during global placement, and the repair steps, which run on one
+thread, were slower as well; the cause was not traced further.
+
+Placement and tree
+------------------
+
+Synthesis gives 178,465 cells with 14,521 flops, and the floorplan check reads 46.9% starting utilization. Global
+placement's routability mode ended short of its target (``GPL-0089``, final weighted congestion 1.06).
+Detailed placement reads setup -0.494 ns (TNS -1.63 ns), on lane 3's normalizing shift
+(``u_solve/pass_u[46]`` to ``shift_signal[1]``). The tree stage::
+
+    flow: cts clk insertion at ss over 14392 sinks: min 2.881 mean 3.320 max 3.576 ns, skew 0.694 ns
+    flow: cts setup at ss: WNS -0.054 ns, TNS -0.109 ns
+    flow: cts hold WNS: ss 0.282 ns, ff 0.042 ns
+
+against rel5's 3.471 ns and 0.556 ns (setup -0.174 ns). The tree's scripts are rel5's, so the 0.1 ns of
+insertion comes from the new placement of the registers under it.
+
+Global route
+------------
+
+::
+
+    flow: groute before repair setup at ss: WNS -3.202 ns, TNS -388.210 ns
+    flow: groute after repair round 1 setup at ss: WNS -0.990 ns, TNS -88.972 ns
+    flow: groute after repair round 2 setup at ss: WNS -0.847 ns, TNS -18.277 ns
+    flow: groute setup at ss: WNS -0.994 ns, TNS -15.620 ns
+    flow: groute hold WNS: ss 0.273 ns, ff -0.058 ns
+    flow: groute violators: 110 slew and capacitance pins
+
+The first route left no overflow; the repair rounds' incremental routes left 2 and 1 to the detailed router. The
+stage ends 0.43 ns worse than rel5 (-0.564 ns, TNS -14.888 ns) at about the same TNS. The worst paths are lane 3's
+normalizing shift (37 endpoints, ``pass_v[43]`` to ``shift_signal[0]``, -0.994 ns); lanes 0, 1 and 2 read -0.384,
+-0.232 and -0.555 ns. On the worst path the flop drives 0.113 pF (1.32 ns clock to output), a ``buf_16`` then
+drives ten loads on 0.617 pF, and an ``inv_1`` behind it takes 1.61 ns; the launching register's clock comes
+3.403 ns after the edge and the capturing one's 2.953 ns. Wire and the 0.45 ns between the two clock arrivals
+make up the miss, so it is left to the post-route stage, which repairs on routed parasitics (rel5 went from
+-0.564 ns here to +0.077 ns at sign-off).
+
+Detailed route
+--------------
+
+The router reached no violation in its own passes, and two antenna rounds followed (236, then 23 antenna
+violations after the diodes). Two nets then failed only on met3, where no lift two layers up is possible, and got
+one more diode round; the stage ended with no router violation and no antenna violation (``ANT-0002`` and
+``ANT-0001``: 0 net and 0 pin violations).
+
+Post-route stage, first attempt
+-------------------------------
+
+The post-route stage extracted ``droute.odb`` with the kit's rules and repaired it::
+
+    repair: before ss setup WNS  -0.517 ns, hold WNS   0.290 ns
+    repair: before setup TNS -2.833 ns, hold TNS 0.000 ns
+    repair: before slew violators 88, capacitance violators 5
+    flow: 13 nets over their limits on their routes, 1 of them detoured
+    flow: repair added 83, resized 13, moved 7 and removed 0 cells, none of them frozen
+    repair: after  ss setup WNS   0.021 ns, hold WNS   0.290 ns
+    repair: after  slew violators 0, capacitance violators 0
+
+The shift-mode repair added 2 cells, and the route of the changed nets restarted once in a new session (one pin
+without access point) and ended clean. The settle step then timed the routed result on its own extraction at
+-0.551 ns (53 endpoints, lane 3's ``sum_g[45]`` worst), and its setup repair stopped::
+
+    [WARNING RSZ-0075] makeBufferedNet failed for driver gain5620/X
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'g_lane\[3\].u_lane/_06113_/X' and net
+    'g_lane\[3\].u_lane/_00580_' at grid (1983750, 1431750): found route to 1 pins, expected 2
+    route_settle: round 1: settle step failed with code 1
+
+The incremental global route of that net reaches only one of its two pins, so the resizer cannot build a buffer
+tree on it. Commit 5ddb6fd catches this error in the settle step and repeats the same setup repair without
+rebuffering, keeping the moves of the first pass; any other error still stops the stage. Because the detailed
+route sources the same file, ``make layout`` ran the detailed route again from 16:20 UTC (same inputs otherwise,
+so the same result is expected), then the post-route stage.
+
+Rerun from the detailed route
+-----------------------------
+
+The detailed route took 3,431 s and logged the same violation counts and antenna rounds as the first time. The
+post-route repair read the same figures as the first attempt, before and after, and its route again restarted once
+and ended clean. The first settle round::
+
+    repair: settle_before ss setup WNS  -0.551 ns, hold WNS   0.279 ns
+    repair: settle_before setup TNS -7.450 ns, hold TNS 0.000 ns
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin 'g_lane\[3\].u_lane/_06113_/X' ...
+    flow: setup repair stopped on a broken global route (RSZ-0074), repeated without rebuffering
+    flow: repair added 3, resized 14, moved 8 and removed 0 cells, none of them frozen
+    repair: settle_after ss setup WNS   0.013 ns, hold WNS   0.346 ns
+    repair: settle_after ff setup WNS   3.505 ns, hold WNS   0.032 ns
+    repair: settle_after slew violators 0, capacitance violators 0
+
+The nets that the round changed are timed there on placement estimates; the stage routes them and runs a second
+round on their routes.
+
+The second round, on the routes of the first round's changes, needed no retry::
+
+    repair: settle_before ss setup WNS  -0.102 ns, hold WNS   0.362 ns
+    repair: settle_before setup TNS -0.267 ns, hold TNS 0.000 ns
+    flow: repair added 0, resized 4, moved 2 and removed 0 cells, none of them frozen
+    repair: settle_after ss setup WNS   0.024 ns, hold WNS   0.362 ns
+    repair: settle_after ff setup WNS   3.512 ns, hold WNS   0.034 ns
+
+The route of these six changes is the stage's last and is timed only by sign-off.
+
+The post-route stage took 3,862 s in all (rel5 3,773 s). Fill and the GDS followed (80 s and 20 s), and the base
+layout of f80b014 was complete at 18:19 UTC: ``final.odb``, ``final.v`` and ``final.gds`` in the clone. The finish
+stage's own report (-0.57 ns) times the design on global-routing estimates and is no sign-off figure.
+
+Not run
+-------
+
+Sign-off of the base, the project's own checks, the ECO stages, the ECO's sign-off under its own limits file,
+the hand-off views and ``signoff run --release`` were not run: the session ended first. So the base revision of
+f80b014 is not signed off, and its ECO revision does not exist yet. ``scripts/layout_picture.tcl`` failed to
+write the picture of ``final.odb`` (``GUI-0078 Failed to write image``), so no picture of rel6 is committed. The
+clone keeps every stage with its hash, so ``make signoff`` there starts at sign-off.

@@ -12,14 +12,25 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports, fields and regi
 
 ## Status
 
-**Release 1.0** is declared at commit c2c3bbc, from run rel3 ([runs/rel3.rst](runs/rel3.rst)). The latest release
-run is rel5 ([runs/rel5.rst](runs/rel5.rst)): one uninterrupted `make signoff` from a clean checkout of commit
+**Release 1.0** is declared at commit c2c3bbc, from run rel3 ([runs/rel3.rst](runs/rel3.rst)). Its RTL has the two
+interface bugs that commit f80b014 mends (a reply fitted from an earlier reply's window beats after a core reset or
+a malformed descriptor, and two ring packets sent back to back).
+
+**The layout figures below are from run rel5, on the RTL before commit f80b014.** f80b014 changes window capture
+and the ring node (see RTL freeze), so neither revision of the current RTL is signed off yet. Run rel6 lays out
+f80b014 with rel5's scripts and the settle step's retry of 5ddb6fd ([runs/rel6.rst](runs/rel6.rst)). Its base
+layout is complete: global route ended at -0.994 ns on global-route parasitics, and the post-route stage's two
+settle rounds on the kit's extraction read -0.551 ns and then -0.102 ns before their repairs, so setup at
+sign-off is not known yet. The base's sign-off, the ECO revision of f80b014 and its sign-off under its own limits
+file (60 ps of hold uncertainty and a 1.0 ns transition limit on every clock, commit 4cac57a) are still to run.
+
+Run rel5 ([runs/rel5.rst](runs/rel5.rst)) was one uninterrupted `make signoff` from a clean checkout of commit
 2054d3f (started 21:12 UTC on 2026-12-26; 12 threads for the base's stages, 8 for the ECO's, sign-off at 6 and 12
-cores). **Both revisions pass sign-off within that run**: SIGNOFF PASS on `final.odb` (28 checks) and on `eco.odb`
-(29 checks). `signoff run --release` passed on the same base layout (rel4's `final.odb`, equal to rel5's by
-checksum, with 2054d3f's configuration); it has not yet been run on the ECO revision, so no release is declared on
-rel5. The
-project's clock check fails on insertion (3.540 ns against 3.5 ns), so the design is not signed off at every target.
+cores). Both revisions passed sign-off within that run: SIGNOFF PASS on `final.odb` (28 checks) and on `eco.odb`
+(29 checks, with the base limits file and the stepping's figures set in the ECO constraints). `signoff run
+--release` passed on the same base layout; it was not run on the ECO revision, so no release was declared on rel5.
+The project's clock check fails on insertion (3.540 ns against 3.5 ns), so that design was not signed off at every
+target either.
 
 - Base revision (`final.odb`): SIGNOFF PASS: setup +0.077 ns at ss, hold +0.029 ns, no transition or capacitance
   miss, DRC, LVS, routing, antennas, the RTL comparison, equivalence, the gate-level runs, power (180.5 mW) and IR
@@ -70,7 +81,8 @@ ring node leaves a cycle between two packets passed on back to back.
 
 ![Final layout of run rel4's base: the SRAM rows along the south and north edges, signal and clock wires between them](runs/rel4_routed.png)
 
-The table gives each target of the specification with both revisions' figures from run rel4 (commit 27ada5d,
+The table gives each target of the specification with both revisions' figures from run rel4 (RTL before f80b014;
+commit 27ada5d,
 `make signoff`: `signoff run -j 6 --record` on `final.odb` and `signoff run -j 12 --record` on `eco.odb`, then
 `make checks` and `make checks-eco`; runs/rel4.rst). The base layout passes sign-off with main's open items (see Status); the ECO revision is not signed off.
 
