@@ -157,6 +157,17 @@ Not run
 
 Sign-off of the base, the project's own checks, the ECO stages, the ECO's sign-off under its own limits file,
 the hand-off views and ``signoff run --release`` were not run: the session ended first. So the base revision of
-f80b014 is not signed off, and its ECO revision does not exist yet. ``scripts/layout_picture.tcl`` failed to
-write the picture of ``final.odb`` (``GUI-0078 Failed to write image``), so no picture of rel6 is committed. The
+f80b014 is not signed off, and its ECO revision does not exist yet. The
 clone keeps every stage with its hash, so ``make signoff`` there starts at sign-off.
+
+Picture
+-------
+
+``scripts/layout_picture.tcl`` could not write the picture of ``final.odb`` on this machine (``GUI-0078 Failed to
+write image``, also at a lower resolution). ``runs/rel6_routed.png`` is drawn instead from ``final.gds`` by
+``scripts/gds_picture.py`` (KLayout, the top cell's shapes and the outlines of the cells under it): the seven SRAMs
+in rows along the north and south edges, the supply straps over the whole block, and the signal wires between
+the rows.
+
+.. image:: rel6_routed.png
+
