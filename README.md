@@ -153,6 +153,6 @@ reruns when the content of its inputs changes.
 | `model/` | the bit-accurate reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | synthesis settings and the Tcl stages from the floorplan to the GDS |
-| `scripts/` | the placement, clock, hold-buffer, ECO and npc.2 pair checks, the scan shift and four-state simulations, the congestion map and the power-source list |
+| `scripts/` | the placement, clock, hold-buffer, ECO and npc.2 pair checks, the scan shift and four-state simulations, the congestion map, the GDS picture and the power-source list |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | the table of runs and the records of runs that decided something |
