@@ -50,7 +50,13 @@ proc read_corner_spef {corner spef} {
 # The kit's rules give maximum RC at ss, nominal at tt and minimum at ff.
 # Extraction reorders the wires that it reads and can drop the router's patches,
 # so it never runs on the database that a stage edits and writes.
+# The technology LEF gives the cut layers no resistance, so each cut gets the
+# kit's contact resistance from the extract section of its Magic technology file
+# (mcon 9.3, via 4.5, via2 3.41, via3 3.41 and via4 0.38 ohm). Without them, run
+# rel6's final base read -0.080 ns on the kit's extraction where sign-off read
+# -0.091 ns on the same path (runs/rel6.rst).
 set corner_rules [dict create ss max tt nom ff min]
+set cut_resistances [dict create mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38]
 
 proc extract_corner_spefs {odb prefix corners} {
     set files {}
@@ -60,6 +66,9 @@ proc extract_corner_spefs {odb prefix corners} {
         set script $::stage_dir/${prefix}_${corner}_extract.tcl
         set file [open $script w]
         puts $file "read_db $odb"
+        dict for {layer ohms} $::cut_resistances {
+            puts $file "\[\[ord::get_db_tech\] findLayer $layer\] setResistance $ohms"
+        }
         puts $file "define_process_corner -ext_model_index 0 X"
         puts $file "extract_parasitics -ext_model_file $rules"
         puts $file "write_spef $spef"
@@ -1398,11 +1407,28 @@ proc rename_cells_named_as_nets {} {
 # on its own route, and repairs what misses there: long routes are repeated along
 # their wires, the rest goes to repair_design, then setup and hold repair.
 # It returns 10 after it wrote name_settle.odb with changes, for one more route,
-# and 0 when the routed result needs no change, so that the routed database stands.
+# and 0 when the routed result meets its constraints on that extraction or needs
+# no change, so that the routed database stands.
 proc settle_routed {name odb sdc corners setup_margin hold_margin slew_margin setup_args} {
     set spef_files [extract_corner_spefs $odb ${name}_settle $corners]
     load_routed $odb $sdc $corners $spef_files
     report_repair_timing settle_before $corners
+
+    # A routed result that meets its constraints on its own extraction stands
+    # The repair below aims at the setup margin, so it changes cells even where
+    # setup is met, and the route of those changes is timed only by the next
+    # round. On run rel6's base the second round went from -0.102 to +0.024 ns,
+    # and its last route read -0.091 ns at sign-off (runs/rel6.rst).
+    set met [expr {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
+    foreach corner $corners {
+        if {[sta::worst_slack -max -scene $corner] < 0 || [sta::worst_slack -min -scene $corner] < 0} {
+            set met 0
+        }
+    }
+    if {$met} {
+        puts "flow: the routed result of $name meets its constraints on its own extraction"
+        return 0
+    }
 
     remove_fill
     set padded [pad_tie_cells]
