@@ -152,13 +152,41 @@ The post-route stage took 3,862 s in all (rel5 3,773 s). Fill and the GDS follow
 layout of f80b014 was complete at 18:19 UTC: ``final.odb``, ``final.v`` and ``final.gds`` in the clone. The finish
 stage's own report (-0.57 ns) times the design on global-routing estimates and is no sign-off figure.
 
-Not run
--------
+Sign-off of the first base
+--------------------------
 
-Sign-off of the base, the project's own checks, the ECO stages, the ECO's sign-off under its own limits file,
-the hand-off views and ``signoff run --release`` were not run: the session ended first. So the base revision of
-f80b014 is not signed off, and its ECO revision does not exist yet. The
-clone keeps every stage with its hash, so ``make signoff`` there starts at sign-off.
+``make signoff`` in the clone (``SIGNOFF_CORES=7 ECO_THREADS=8``) started at 18:36 UTC with every layout stage up
+to date. ``signoff run -j 7 --record signoff/toa_engine.toml`` on that ``final.odb`` ended after 3,655 s::
+
+    FAIL  slack        47 of 48 items passed, 1440 s
+            fail setup/func/ss_100C_1v60: -0.091058 ns (at least 0), g_lane[3].u_lane/point_weight[2]$_SDFF_PN1_/Q
+            to g_lane[3].u_lane/sum_g[36]$_SDFFCE_PP0P_/D; 2 of 38717 endpoints miss, by 0.1103 ns in all
+    PASS  drc          3 of 3 items passed, 3655 s
+    SIGNOFF FAIL toa_engine (not signed off): 27 passed; failed: slack; not applicable: lock, frozen, rebuilt,
+    levels, faults, record
+
+Every other check passed: the bench (16 of 16, 397 cycles a reply), coverage, mutants, equivalence, the gate-level
+runs, the RTL comparison, electrical, LVS, DRC, routing, antennas, power (181.39 mW) and IR drop. Hold was
++0.030 ns.
+
+The failing path starts at a register whose output drives 134 fF of wire to a ``buf_16`` (``gain5620``, the driver
+on which the first settle round's ``RSZ-0074`` fell), 1.16 ns from clock to output, and runs through seventeen
+buffers and one inverter, most of them driving eight to ten loads, before its logic; the capturing register's clock comes 0.25 ns before the launching
+one's. The post-route stage's second settle round had repaired from -0.102 to +0.024 ns with the changed nets on
+placement estimates, and the route of its six changes was timed by nobody before sign-off.
+
+OpenSTA on that ``final.odb`` with sign-off's ss parasitics read -0.091 ns and TNS -0.110 ns, as sign-off did. The
+flow's extraction of the same database read -0.080 ns: the technology LEF gives the cut layers no resistance, while
+sign-off's extraction sets each cut's. With the kit's contact resistances (the extract section of its Magic
+technology file) set before extraction, the flow's extraction read -0.091 ns and TNS -0.110 ns, equal to
+sign-off's. The miss is therefore the untimed last route, with 11 ps from the cuts.
+
+Commit 2d78c48 takes both causes: the extraction sets the kit's cut resistances, and the settle rounds (now up to
+four) end at the first round whose routed result meets setup and hold at every corner with no transition or
+capacitance miss, instead of after two rounds whatever the last route reads. The ECO stages, which had started on
+the failing base, were stopped at 19:40 UTC, and ``make signoff`` was started again at 2d78c48. The detailed
+route's inputs changed only in procedures that it does not call, so its database of 16:20 UTC was kept and its
+hash written by hand; the post-route stage and everything after it run again.
 
 Picture
 -------

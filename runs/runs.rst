@@ -712,3 +712,11 @@ placement or global-route parasitics. Area counts cells, taps and SRAMs. Figures
      -
      - no router violation
      - no slew or capacitance pin on the settle rounds' extraction
+   * - same, make signoff: signoff run -j 7 --record on that final.odb
+     - final, sign-off's extraction
+     - -0.091 (2 endpoints, lane 3 point_weight[2] to sum_g[36])
+     - -0.110
+     - met (+0.030)
+     - 
+     - DRC, routing, LVS and antennas pass; SIGNOFF FAIL on slack alone (27 passed)
+     - the flow's extraction of the same database read -0.080 without cut resistances, -0.091 with them
