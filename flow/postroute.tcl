@@ -124,6 +124,7 @@ est::set_parasitics_src placement
 set detours [find_detours $stage_dir/postroute_detours.rpt 100 3]
 repeat_long_routes 1000 sky130_fd_sc_hd__buf_12 $stage_dir/postroute_slew_base.rpt 0 $detours
 repair_design -slew_margin 10 -cap_margin 10
+buffer_register_outputs 200 sky130_fd_sc_hd__buf_12
 repair_timing -setup -setup_margin 0.15 -skip_buffer_removal -repair_tns 20 -max_passes 200 -max_buffer_percent 1
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
 set mended [mend_hold_endpoints $corners $hold_margin]

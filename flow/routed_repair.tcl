@@ -395,6 +395,74 @@ proc repeat_long_routes {max_length buffer_cell report {split_share 0} {skip {}}
     return $added
 }
 
+# Buffer the long output wires of registers on paths that miss setup
+# Flops keep their size and place in a routed repair (freeze_clock_and_flops), so
+# setup repair can only rebuffer their output nets. On run rel6's base it failed
+# there (RSZ-0075 on gain5620): g_lane[3].u_lane/point_weight[2] sits 400 um from
+# its only load and 1,200 um from its logic, drove 134 fF at 1.16 ns from clock
+# to output, and the route after each of four settle rounds read 0.06 to 0.10 ns
+# worse than the round's estimate on that path (runs/rel6.rst). Each register
+# output that starts a path with negative setup slack and whose routed wire is
+# longer than min_length um gets a buffer beside the register, which then drives
+# the wire and every load of the net.
+proc buffer_register_outputs {min_length buffer_cell} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set registers [dict create]
+    foreach cell [all_registers -cells] {
+        dict set registers [get_full_name $cell] 1
+    }
+    set nets [dict create]
+    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+        set start [get_property $path startpoint]
+        if {[get_property $start direction] ne "output"} {
+            continue
+        }
+        if {![dict exists $registers [get_full_name [get_cells -of_objects $start]]]} {
+            continue
+        }
+        set net [[sta::sta_to_db_pin $start] getNet]
+        if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] ni {SIGNAL RESET SCAN} \
+                || [$net getWire] eq "NULL" || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        dict set nets [$net getName] [list $net [sta::sta_to_db_pin $start]]
+    }
+    set added 0
+    dict for {name entry} $nets {
+        lassign $entry net driver
+        set routed 0
+        foreach segment [lindex [route_segments [$net getWire]] 0] {
+            lassign $segment x1 y1 x2 y2
+            incr routed [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+        }
+        if {$routed <= $min_length * $dbu} {
+            continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [sta_pin_of $iterm]
+            }
+        }
+        set box [$driver getBBox]
+        set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        # Names stay unique over the rounds and sessions that add such buffers
+        while {[$block findInst register_repeater_[incr ::register_repeater_count]] ne "NULL"} {}
+        set buffer_name register_repeater_$::register_repeater_count
+        if {[catch {insert_buffer -buffer_cell $buffer_cell -load_pins $loads -location $location \
+                -buffer_name $buffer_name -net_name ${buffer_name}_net} message]} {
+            puts "flow: no buffer on $name: $message"
+            continue
+        }
+        puts [format "flow: %s (routed %.0f um) is driven through %s beside its register" $name \
+            [expr {$routed / double($dbu)}] $buffer_name]
+        incr added
+    }
+    puts "flow: [dict size $nets] register outputs start paths that miss setup, $added buffered beside the register"
+    return $added
+}
+
 # Find the short nets that the router took far round
 # Run rel2's detailed route took the SRAM output tmpl_read_data[89] (pins 22.7 um
 # apart, the capture register beside the macro's top edge) 456 um along the edge
@@ -1449,6 +1517,7 @@ proc settle_routed {name odb sdc corners setup_margin hold_margin slew_margin se
     # antenna diodes) at 1.52 ns against 1.5 ns. Each net still over its limit on
     # its own route gets a repeater where half of its routed wire lies behind.
     repeat_long_routes 1000 sky130_fd_sc_hd__buf_12 $::stage_dir/${name}_settle_slew_left.rpt 0.5 $detours
+    buffer_register_outputs 200 sky130_fd_sc_hd__buf_12
     # Repair setup, and again without rebuffering if a net's global route is broken
     # On run rel6's post-route settle, repair_timing stopped with RSZ-0074 on a net whose
     # incremental global route reached one of its two pins (g_lane[3].u_lane/_00580_).
