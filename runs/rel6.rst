@@ -188,6 +188,60 @@ the failing base, were stopped at 19:40 UTC, and ``make signoff`` was started ag
 route's inputs changed only in procedures that it does not call, so its database of 16:20 UTC was kept and its
 hash written by hand; the post-route stage and everything after it run again.
 
+Second post-route stage (2d78c48)
+---------------------------------
+
+The post-route stage ran again at 12 threads from 19:46 UTC on the kept ``droute.odb``. With the cuts' resistances
+the repair step read -0.526 ns before repair (TNS -2.944 ns, 88 slew and 5 capacitance pins) and a hold miss at ff
+of -0.012 ns that the extraction without them had not shown (+0.030 ns); it added 93 cells, resized 13 and moved 7,
+and read +0.014 ns after (ff hold +0.033 ns). The shift-mode repair added 2 cells. The settle rounds:
+
+.. list-table:: Settle rounds of the second post-route stage (ss setup on the round's extraction; after: changed
+   nets on placement estimates)
+   :header-rows: 1
+
+   * - round
+     - before
+     - changes
+     - after
+   * - 1
+     - -0.524 ns (TNS -7.375 ns)
+     - RSZ-0074 on the same net, repeated without rebuffering; 1 added, 14 resized, 8 moved
+     - -0.029 ns
+   * - 2
+     - -0.104 ns (TNS -0.364 ns)
+     - RSZ-0074 again; 2 added, 5 resized, 4 moved
+     - +0.001 ns
+   * - 3
+     - -0.097 ns
+     - 1 resized
+     - +0.012 ns
+   * - 4
+     - -0.061 ns (TNS -0.105 ns)
+     - 1 resized
+     - +0.015 ns
+
+No round read a met result, so the route of round 4's single resize was left untimed. The stage took 6,484 s (rel6's
+first, with two rounds, 3,862 s). Fill and GDS followed, and the base's sign-off started at 21:36 UTC beside the ECO
+stages. Before sign-off reached its timing, OpenSTA on that
+``final.odb`` with sign-off's ss parasitics read -0.103 ns at one endpoint, the same lane 3 path from
+``point_weight[2]``, so the sign-off and the ECO stages were stopped at 22:06 UTC.
+
+On every round the path read 0.06 to 0.10 ns worse after its route than on the round's estimate, and setup repair
+could not rebuffer the register's output (``RSZ-0075`` on ``gain5620``). The register sits at x = 753 um, 400 um
+from its only load (``gain5620``) and 1,200 um from its logic at x = 1,950 to 2,050 um; it drives 134 fF of wire at
+1.16 ns from clock to output, and flops keep their size and place in the routed repairs. Commit c669d6e therefore
+buffers, before setup repair, each register output that starts a path with negative setup slack and whose routed
+wire is longer than 200 um (``buffer_register_outputs`` in ``flow/routed_repair.tcl``). On the route after round 3
+(-0.061 ns on its own extraction) it buffered ``point_weight[2]`` (531 um of wire) and lane 3's
+``numer_step_negative`` (856 um), and the estimate read +0.004 ns with no other change. Lane 2's ``point_weight[1]``
+path, with the same chain of buffers behind the register, read +0.060 ns there.
+
+Third post-route stage (c669d6e)
+--------------------------------
+
+``make signoff`` started again at 22:08 UTC in the clone at c669d6e, with the detailed route kept as before.
+
 Picture
 -------
 
