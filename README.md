@@ -18,11 +18,20 @@ a malformed descriptor, and two ring packets sent back to back).
 
 **The layout figures below are from run rel5, on the RTL before commit f80b014.** f80b014 changes window capture
 and the ring node (see RTL freeze), so neither revision of the current RTL is signed off yet. Run rel6 lays out
-f80b014 with rel5's scripts and the settle step's retry of 5ddb6fd ([runs/rel6.rst](runs/rel6.rst)). Its base
-layout is complete: global route ended at -0.994 ns on global-route parasitics, and the post-route stage's two
-settle rounds on the kit's extraction read -0.551 ns and then -0.102 ns before their repairs, so setup at
-sign-off is not known yet. The base's sign-off, the ECO revision of f80b014 and its sign-off under its own limits
-file (60 ps of hold uncertainty and a 1.0 ns transition limit on every clock, commit 4cac57a) are still to run.
+f80b014 ([runs/rel6.rst](runs/rel6.rst)):
+
+- The first base (scripts of 5ddb6fd) failed sign-off on setup alone: -0.091 ns at two endpoints of lane 3, with
+  the other 27 checks passing (DRC, LVS, routing, antennas, equivalence, the gate-level runs, the bench, power
+  181.39 mW and IR drop among them; hold +0.030 ns). The route of the last settle round's changes had not been timed.
+- 2d78c48 gives the flow's extraction the kit's cut resistances, so that it reads that layout as sign-off does
+  (-0.091 ns), and ends the settle rounds (now up to four) at the first routed result that meets. The second base
+  still read -0.103 ns on sign-off's parasitics: after each round's route, the path from `point_weight[2]`, a
+  register 1,200 um from its logic, read 0.06 to 0.10 ns worse than the round's estimate.
+- c669d6e buffers the long output wire of each register that starts a failing setup path. The third post-route
+  stage, with it, was running when this was written.
+
+The ECO revision of f80b014 and its sign-off under its own limits file (60 ps of hold uncertainty and a 1.0 ns
+transition limit on every clock, commit 4cac57a) are still to run.
 
 Run rel5 ([runs/rel5.rst](runs/rel5.rst)) was one uninterrupted `make signoff` from a clean checkout of commit
 2054d3f (started 21:12 UTC on 2026-12-26; 12 threads for the base's stages, 8 for the ECO's, sign-off at 6 and 12
