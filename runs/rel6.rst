@@ -240,7 +240,54 @@ path, with the same chain of buffers behind the register, read +0.060 ns there.
 Third post-route stage (c669d6e)
 --------------------------------
 
-``make signoff`` started again at 22:08 UTC in the clone at c669d6e, with the detailed route kept as before.
+``make signoff`` started again at 22:08 UTC in the clone at c669d6e, with the detailed route kept as before. The
+repair step read the same -0.526 ns before repair, buffered three register outputs (lane 3's ``pass_v[43]``,
+456 um of wire, and ``point_weight[0]`` of lanes 3 and 0, 621 and 496 um), added 85 cells in all, resized 8 and
+moved 4, and read +0.014 ns after. The settle rounds:
+
+.. list-table:: Settle rounds of the third post-route stage (ss setup on the round's extraction; after: changed
+   nets on placement estimates)
+   :header-rows: 1
+
+   * - round
+     - before
+     - changes
+     - after
+   * - 1
+     - -0.457 ns (TNS -4.852 ns)
+     - ``point_weight[2]`` buffered beside its register (531 um); 4 added, 2 resized, 2 moved
+     - +0.012 ns
+   * - 2
+     - -0.628 ns (TNS -19.423 ns)
+     - RSZ-0074, repeated without rebuffering; 2 added, 9 resized, 2 moved
+     - -0.002 ns
+   * - 3
+     - -0.059 ns (TNS -0.075 ns)
+     - RSZ-0074 again; 2 added, 1 resized, 1 moved
+     - +0.026 ns
+   * - 4
+     - -0.011 ns (one endpoint)
+     - RSZ-0074 again; 1 resized
+     - +0.038 ns
+
+Round 2's miss was on the buffered path itself: the buffer beside ``point_weight[2]`` saved 0.3 ns to
+``gain5620``, but two buffers that round 1's setup repair had added further along (``rebuffer15850``, a ``buf_4``,
+and ``rebuffer15849``, a ``buf_2``) drove 180 and 113 fF after their route (the first net routed 631 um for loads
+350 um apart) at 0.82 and 1.08 ns. The placement estimates on which repair had sized them gave their nets much
+less wire. The stage took 6,164 s and ended with round 4's route untimed; fill and GDS followed, and the base's
+sign-off started at 23:51 UTC beside the ECO stages (8 threads).
+
+The flow's extraction of this ``final.odb`` (with the cuts' resistances, which read the first base as sign-off
+did) reads setup +0.038 ns at ss with no miss, hold +0.302 ns at ss, and no transition or capacitance pin. Sign-off
+was still running when this was written.
+
+The stage's log names each register buffer by the name that the script asked for (``register_repeater_1``);
+``insert_buffer`` appends a number, so the database holds ``register_repeater_115812``, ``_215813``, ``_315814``
+and ``_115847``.
+
+A trial of the settle step with the changed nets timed on global routes instead of placement estimates, run on
+a copy of the route after round 1, stopped in ``repair_design`` on another broken incremental global route
+(``RSZ-0074`` on ``g_lane[1].u_lane/u_solve/_07201_``, a route to 1 of 5 pins), so it was not taken further.
 
 Picture
 -------

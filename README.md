@@ -27,8 +27,9 @@ f80b014 ([runs/rel6.rst](runs/rel6.rst)):
   (-0.091 ns), and ends the settle rounds (now up to four) at the first routed result that meets. The second base
   still read -0.103 ns on sign-off's parasitics: after each round's route, the path from `point_weight[2]`, a
   register 1,200 um from its logic, read 0.06 to 0.10 ns worse than the round's estimate.
-- c669d6e buffers the long output wire of each register that starts a failing setup path. The third post-route
-  stage, with it, was running when this was written.
+- c669d6e buffers the long output wire of each register that starts a failing setup path. With it, the third base
+  reads setup +0.038 ns at ss on the flow's extraction of `final.odb`, hold +0.302 ns at ss and no transition or
+  capacitance pin. Its sign-off, and the ECO stages beside it, were running when this was written.
 
 The ECO revision of f80b014 and its sign-off under its own limits file (60 ps of hold uncertainty and a 1.0 ns
 transition limit on every clock, commit 4cac57a) are still to run.
