@@ -720,3 +720,19 @@ placement or global-route parasitics. Area counts cells, taps and SRAMs. Figures
      - 
      - DRC, routing, LVS and antennas pass; SIGNOFF FAIL on slack alone (27 passed)
      - the flow's extraction of the same database read -0.080 without cut resistances, -0.091 with them
+   * - same, post-route stage at 2d78c48 (cut resistances, up to four settle rounds), fill and GDS
+     - final, sign-off's ss parasitics read by OpenSTA (sign-off stopped before its timing)
+     - -0.103 (1 endpoint, the same lane 3 path)
+     - -0.103
+     - 
+     - 
+     - settle rounds read -0.524, -0.104, -0.097 and -0.061 before their repairs
+     - route of round 4's one resize untimed
+   * - same, post-route stage at c669d6e (register outputs buffered), fill and GDS
+     - final, the flow's extraction with cut resistances
+     - +0.038
+     - 0
+     - ss +0.302
+     - 
+     - sign-off running (started 23:51 UTC)
+     - settle rounds read -0.457, -0.628, -0.059 and -0.011 before their repairs; no slew or capacitance pin
