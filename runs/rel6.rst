@@ -278,8 +278,48 @@ less wire. The stage took 6,164 s and ended with round 4's route untimed; fill a
 sign-off started at 23:51 UTC beside the ECO stages (8 threads).
 
 The flow's extraction of this ``final.odb`` (with the cuts' resistances, which read the first base as sign-off
-did) reads setup +0.038 ns at ss with no miss, hold +0.302 ns at ss, and no transition or capacitance pin. Sign-off
-was still running when this was written.
+did) reads setup +0.038 ns at ss with no miss, hold +0.302 ns at ss, and no transition or capacitance pin.
+
+Sign-off of the third base
+--------------------------
+
+``signoff run -j 7 --record signoff/toa_engine.toml`` on this ``final.odb``, from 23:51 UTC beside the ECO stages
+(8 threads), ended after 3,852 s::
+
+    PASS  slack        48 of 48 items passed, 2148 s
+    PASS  drc          3 of 3 items passed, 3852 s
+    SIGNOFF PASS toa_engine: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    figures: ... cell_area_um2=1.8587e+06 wire_length_um=1.0253e+07 power_mw=181.39 period_ns=12.195
+    setup_slack_ns=0.037985 hold_slack_ns=0.032098 timed_endpoints=81782 ...
+
+Setup +0.038 ns at ss, as the flow's extraction read; hold +0.032 ns; the bench 16 of 16 (397 cycles a reply),
+coverage, mutants, equivalence (6 of 6), the gate-level runs (24 of 24), the RTL comparison, electrical (19 of 19),
+clocks, constraints, LVS, DRC, routing, antennas, power (181.39 mW) and IR drop (VDD 0.59%, 9.37 mV) all pass; the
+design has 173,515 logic cells. The run renewed the base's rows of runs/signoff.csv. The base revision of
+f80b014 is signed off.
+
+Own checks of the third base
+----------------------------
+
+``make checks`` in the clone, on this ``final.odb`` and sign-off's ss parasitics, from 00:54 UTC::
+
+    xprop: PASS                 (13,896 samples, 0 failures)
+    scan_shift: PASS            (nine chains, 3,612 shift cycles)
+    check_clock: insertion 3.816 ns (limit 3.5), skew 0.923 ns (limit 0.7)
+    check_clock: FAIL (insertion 3.816 ns over 3.5 ns, skew 0.923 ns over 0.7 ns)
+    check_hold_area: PASS       (130 hold buffers, 1,301 um2, 0.07% of cell area)
+    check_placement: PASS       (starting utilization 46.9%)
+    npc_pairs: PASS
+    checks: FAIL: check_clock
+
+The mean insertion (3.338 ns) is rel5's, but 728 sinks lie over 3.5 ns, and skew now misses too. The latest sinks
+are the counters and read-data registers of ``u_regs`` in the west third, under ``clock_leaf_962`` (its driver's
+output at 3.805 ns), whose head buffer is fed by ``clock_tap_0_1_0_0``; that tap's net is routed 502 um. The
+post-route stage did not cause it: the flow's extraction of ``droute.odb`` (before any post-route change) reads
+3.847 ns and 0.978 ns, and of ``final.odb`` 3.816 and 0.923 ns, equal to the check on sign-off's parasitics. The
+tree stage had read 3.576 ns and 0.694 ns on placement parasitics (rel5: 3.471 ns there and 3.540 ns at sign-off),
+so the routed clock of this placement comes out about 0.24 ns later than its estimate, against 0.07 ns on rel5.
+Where the routed tree loses it was not traced in this session.
 
 The stage's log names each register buffer by the name that the script asked for (``register_repeater_1``);
 ``insert_buffer`` appends a number, so the database holds ``register_repeater_115812``, ``_215813``, ``_315814``

@@ -734,5 +734,13 @@ placement or global-route parasitics. Area counts cells, taps and SRAMs. Figures
      - 0
      - ss +0.302
      - 
-     - sign-off running (started 23:51 UTC)
+     - see the next row
      - settle rounds read -0.457, -0.628, -0.059 and -0.011 before their repairs; no slew or capacitance pin
+   * - same, signoff run -j 7 --record on that final.odb, then make checks
+     - final, sign-off's extraction
+     - +0.038
+     - 0
+     - met (+0.032)
+     - 
+     - SIGNOFF PASS (28 checks); DRC, routing, LVS and antennas pass
+     - clock check fails: insertion 3.816 ns, skew 0.923 ns (droute.odb already 3.847 and 0.978 ns); other own checks pass

@@ -1,19 +1,19 @@
 name,figure,value
 toa_engine,bench_cycles_per_reply,397
 toa_engine,bench_workload_start_ns,373345
-toa_engine,cell_area_um2,1.85499e+06
+toa_engine,cell_area_um2,1.85873e+06
 toa_engine,core_area_um2,6.74882e+06
 toa_engine,die_area_um2,6.8694e+06
 toa_engine,excepted_endpoints,320
 toa_engine,exceptions,12
-toa_engine,hold_slack_ns,0.028765
+toa_engine,hold_slack_ns,0.032098
 toa_engine,max_delays_ns,12.195
 toa_engine,period_ns,12.195
-toa_engine,power_mw,180.535
-toa_engine,setup_slack_ns,0.077341
-toa_engine,synth_cells,178486
-toa_engine,timed_endpoints,81670
-toa_engine,wire_length_um,1.0224e+07
+toa_engine,power_mw,181.394
+toa_engine,setup_slack_ns,0.037985
+toa_engine,synth_cells,178465
+toa_engine,timed_endpoints,81782
+toa_engine,wire_length_um,1.02525e+07
 toa_engine_eco,bench_cycles_per_reply,397
 toa_engine_eco,bench_workload_start_ns,373345
 toa_engine_eco,cell_area_um2,1.85928e+06

@@ -16,23 +16,38 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports, fields and regi
 interface bugs that commit f80b014 mends (a reply fitted from an earlier reply's window beats after a core reset or
 a malformed descriptor, and two ring packets sent back to back).
 
-**The layout figures below are from run rel5, on the RTL before commit f80b014.** f80b014 changes window capture
-and the ring node (see RTL freeze), so neither revision of the current RTL is signed off yet. Run rel6 lays out
-f80b014 ([runs/rel6.rst](runs/rel6.rst)):
+**The base revision of the current RTL (f80b014) is signed off; its ECO revision is not yet.** Run rel6 lays out
+f80b014 ([runs/rel6.rst](runs/rel6.rst)). Its third base, laid out with the scripts of commit c669d6e, gives
+SIGNOFF PASS (28 checks): setup +0.038 ns at ss, hold +0.032 ns, and every other check of sign-off. The project's
+clock check fails on it: insertion 3.816 ns against 3.5 ns and skew 0.923 ns against 0.7 ns (see the open items).
+How it got there:
 
 - The first base (scripts of 5ddb6fd) failed sign-off on setup alone: -0.091 ns at two endpoints of lane 3, with
-  the other 27 checks passing (DRC, LVS, routing, antennas, equivalence, the gate-level runs, the bench, power
-  181.39 mW and IR drop among them; hold +0.030 ns). The route of the last settle round's changes had not been timed.
-- 2d78c48 gives the flow's extraction the kit's cut resistances, so that it reads that layout as sign-off does
-  (-0.091 ns), and ends the settle rounds (now up to four) at the first routed result that meets. The second base
-  still read -0.103 ns on sign-off's parasitics: after each round's route, the path from `point_weight[2]`, a
-  register 1,200 um from its logic, read 0.06 to 0.10 ns worse than the round's estimate.
-- c669d6e buffers the long output wire of each register that starts a failing setup path. With it, the third base
-  reads setup +0.038 ns at ss on the flow's extraction of `final.odb`, hold +0.302 ns at ss and no transition or
-  capacitance pin. Its sign-off, and the ECO stages beside it, were running when this was written.
+  the other 27 checks passing. The route of the last settle round's changes had not been timed.
+- 2d78c48 gives the flow's extraction the kit's cut resistances, so that it reads a layout as sign-off does, and
+  ends the settle rounds (now up to four) at the first routed result that meets. The second base still read
+  -0.103 ns on sign-off's parasitics: after each round's route, the path from `point_weight[2]`, a register
+  1,200 um from its logic, read 0.06 to 0.10 ns worse than the round's estimate.
+- c669d6e buffers the long output wire of each register that starts a failing setup path; the third base then met.
 
-The ECO revision of f80b014 and its sign-off under its own limits file (60 ps of hold uncertainty and a 1.0 ns
-transition limit on every clock, commit 4cac57a) are still to run.
+| target (specification) | base of f80b014 (rel6, c669d6e) | status |
+|---|---|---|
+| testbench, throughput, coverage, mutants | 16 of 16 items, 397 cycles a reply, coverage and mutants pass | met |
+| gate-level runs, equivalence, RTL against final netlist | 24 of 24, 6 of 6, pass | met |
+| size, at most 525,000 logic cells | 173,515 | met |
+| setup at ss (12.195 ns, 0.37 ns uncertainty, 5% OCV, extracted) | +0.038 ns | met |
+| hold at every corner, both modes | +0.032 ns | met |
+| transitions, capacitance, clock slew, constraints | pass (electrical 19 of 19, clocks 16 of 16, sdc 23 of 23) | met |
+| DRC, LVS, routing, antennas | pass (density not checked) | met |
+| power, IR drop within 3% | 181.39 mW, 0.59% (9.37 mV) on VDD | met |
+| four-state run, scan shift, hold buffers, placement, npc.2 pairs | pass (0.07% hold-buffer area, 46.9% starting utilization) | met |
+| clock insertion at most 3.5 ns, skew at most 0.7 ns (extracted, ss) | 3.816 ns (mean 3.338), skew 0.923 ns | missed |
+
+Figures: `signoff run -j 7 --record signoff/toa_engine.toml` and `make checks` on run rel6's third base, in a
+clone moved to c669d6e whose detailed route was kept from 5ddb6fd, since no later commit changes what that stage
+runs (runs/rel6.rst). The ECO revision of f80b014, its sign-off under its own limits file (60 ps
+of hold uncertainty and a 1.0 ns transition limit on every clock, commit 4cac57a), the hand-off views and
+`signoff run --release` are still to run; no release is declared on f80b014.
 
 Run rel5 ([runs/rel5.rst](runs/rel5.rst)) was one uninterrupted `make signoff` from a clean checkout of commit
 2054d3f (started 21:12 UTC on 2026-12-26; 12 threads for the base's stages, 8 for the ECO's, sign-off at 6 and 12
