@@ -319,7 +319,13 @@ post-route stage did not cause it: the flow's extraction of ``droute.odb`` (befo
 3.847 ns and 0.978 ns, and of ``final.odb`` 3.816 and 0.923 ns, equal to the check on sign-off's parasitics. The
 tree stage had read 3.576 ns and 0.694 ns on placement parasitics (rel5: 3.471 ns there and 3.540 ns at sign-off),
 so the routed clock of this placement comes out about 0.24 ns later than its estimate, against 0.07 ns on rel5.
-Where the routed tree loses it was not traced in this session.
+A first comparison, on ``droute.odb``, of each clock driver's arrival on placement estimates (``wire_rc.tcl``)
+and on the flow's extraction: the three taps under ``clock_branch_0_1_0`` (``clock_tap_0_1_0_0`` to ``_2``) arrive
+0.59 to 0.62 ns later on the extraction, while their input net is only 0.09 ns later and the next worst clock net
+0.28 ns. ``clock_tap_0_1_0_0_driver`` stands at (1006, 33) um, at the south edge among the SRAM row, and its net
+is routed 502 um to four heads at x = 834 to 862 um and y = 76 to 286 um. The leaves behind these taps hold the
+latest sinks. Why those taps' routes cost so much more than their estimate (layer, detour or the placement of the
+tap driver) was not traced further in this session.
 
 The stage's log names each register buffer by the name that the script asked for (``register_repeater_1``);
 ``insert_buffer`` appends a number, so the database holds ``register_repeater_115812``, ``_215813``, ``_315814``
