@@ -335,6 +335,23 @@ A trial of the settle step with the changed nets timed on global routes instead 
 a copy of the route after round 1, stopped in ``repair_design`` on another broken incremental global route
 (``RSZ-0074`` on ``g_lane[1].u_lane/u_solve/_07201_``, a route to 1 of 5 pins), so it was not taken further.
 
+Hand-off views of the third base
+--------------------------------
+
+``make handoff REVISION=base HANDOFF_SPEF_DIR=build/signoff/toa_engine/parasitics`` in the clone, from 01:14 UTC,
+took 382 s: each corner's parasitics copied from the base's sign-off, each mode and corner written in a session of
+its own, and every view passed its checks. The model sessions read func setup WNS +0.038, +2.500 and +3.480 ns and
+hold WNS +0.293, +0.107 and +0.030 ns at ss, tt and ff. The figures in doc/integration.rst stay run rel4's; they
+were not brought to rel6 in this session.
+
+ECO stages
+----------
+
+The ECO stages started at 23:51 UTC beside the base's sign-off, at 8 threads, on the third base. The shift and
+functional sessions ended (``eco_shift``, ``eco_repair`` in 291 s), and the route with its settle rounds was still
+running when the session ended, so the ECO revision of f80b014 and its sign-off under its own limits file are
+still to run.
+
 Picture
 -------
 
