@@ -349,7 +349,8 @@ ECO stages
 
 The ECO stages started at 23:51 UTC beside the base's sign-off, at 8 threads, on the third base. The shift and
 functional sessions ended (``eco_shift``, ``eco_repair`` in 291 s), and the route with its settle rounds was still
-running when the session ended, so the ECO revision of f80b014 and its sign-off under its own limits file are
+running when this was written (round 1 read -0.081 ns before its repair); the ECO revision of f80b014 and its
+sign-off under its own limits file are
 still to run.
 
 Picture
