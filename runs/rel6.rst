@@ -357,7 +357,7 @@ Picture
 -------
 
 ``scripts/layout_picture.tcl`` could not write the picture of ``final.odb`` on this machine (``GUI-0078 Failed to
-write image``, also at a lower resolution). ``runs/rel6_routed.png`` is drawn instead from ``final.gds`` by
+write image``, also at a lower resolution). ``runs/rel6_routed.png`` is drawn instead from ``final.gds`` of the third, signed-off base by
 ``scripts/gds_picture.py`` (KLayout, the top cell's shapes and the outlines of the cells under it): the seven SRAMs
 in rows along the north and south edges, the supply straps over the whole block, and the signal wires between
 the rows.
