@@ -104,7 +104,7 @@ tests showed: capture matches a window beat only against descriptors transferred
 and drops beats while it holds no descriptor, with two detector rules under Window stream in the interface, and the
 ring node leaves a cycle between two packets passed on back to back.
 
-![Final layout of run rel4's base: the SRAM rows along the south and north edges, signal and clock wires between them](runs/rel4_routed.png)
+![Final layout of run rel6's signed-off base (f80b014, c669d6e): the SRAM rows along the south and north edges, signal and clock wires between them](runs/rel6_routed.png)
 
 The table gives each target of the specification with both revisions' figures from run rel4 (RTL before f80b014;
 commit 27ada5d,
