@@ -1139,6 +1139,18 @@ proc check_frozen {placed frozen} {
         [llength [dict get $changes moved]] [llength [dict get $changes removed]]]
 }
 
+# Names of the nets whose pins differ from a net_pins record
+proc changed_nets {pins_before} {
+    set names {}
+    dict for {name pins} [net_pins] {
+        if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
+            continue
+        }
+        lappend names $name
+    }
+    return $names
+}
+
 # Free the wires of every net whose pins changed or moved, and route them globally
 # The incremental route stops after five congestion rounds and leaves the rest
 # to the detailed router. Unbounded, it was still in its rounds after 10 minutes
@@ -1147,10 +1159,7 @@ proc end_incremental_route {pins_before report} {
     set block [ord::get_db_block]
     set rerouted 0
     set rerouted_names {}
-    dict for {name pins} [net_pins] {
-        if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
-            continue
-        }
+    foreach name [changed_nets $pins_before] {
         set wire [[$block findNet $name] getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
@@ -1541,6 +1550,13 @@ proc settle_routed {name odb sdc corners setup_margin hold_margin slew_margin se
     foreach change {added resized moved removed} {
         incr changed [llength [dict get $changes $change]]
     }
+    # Swapped pins change connections but no cell
+    # On run rel7's post-route settle round 4, repair_timing took setup from
+    # -0.053 to +0.050 ns by swapping the pins of two cells alone; counting cells
+    # only, the round found no change and left the route at -0.053 ns.
+    set connections [changed_nets $pins_before]
+    puts "flow: [llength $connections] nets changed their pins"
+    incr changed [llength $connections]
     if {$changed == 0 && [llength $detours] == 0} {
         puts "flow: the routed result of $name needs no change on its own extraction"
         return 0
