@@ -39,6 +39,139 @@ proc base_spef_files {} {
     return $files
 }
 
+# Keep repair_design off the wires of near-critical paths
+# A change to any cell on a net frees the whole net for a new route. On run
+# rel7's ECO, repair_design sized up rebuffer14622 (buf_2 to buf_4) for 1.01 ns
+# at its output, and so changed one of the loads of net5610, which lies on the
+# path from g_lane[3].u_lane/point_weight[2] to sum_y_s_square[47]. The new route
+# of net5610 took eight antenna diodes, the delay of gain5620's wire to
+# g_lane[3].u_lane/_06105_ went from 0.434 to 0.557 ns at ss, and the path went
+# from +0.003 ns on the base to -0.059 ns; four settle rounds then moved between
+# -0.061 and -0.006 ns, each after an estimate of +0.04 ns, and sign-off read
+# -0.006 ns (runs/rel7.rst). In the ECO's steps, repair_design therefore leaves
+# every cell on a net whose worst setup slack is under critical_slack as it is:
+# those cells are dont_touch while it runs, and a transition miss at the output
+# of such a cell is mended with buffers on that output net alone. A dont_touch
+# cell refuses a buffer at its input pins (ODB-1211), so the loads of nets over
+# their transition or capacitance limit are not marked; should repair_design
+# stop on a marked cell all the same, the marks are taken off and it runs again.
+set critical_slack 0.15
+rename repair_design stock_repair_design
+
+proc mark_critical_cells {threshold} {
+    set report $::stage_dir/eco_critical_limits.rpt
+    report_check_types -max_slew -max_capacitance -violators > $report
+    set over [dict create]
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {[llength $pin] == 0} {
+            continue
+        }
+        set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        if {$net ne "NULL"} {
+            dict set over [$net getName] 1
+        }
+    }
+    close $file
+
+    set registers [dict create]
+    foreach cell [all_registers -cells] {
+        dict set registers [[sta::sta_to_db_inst $cell] getName] 1
+    }
+    # A cell may be marked when it is a standard cell that is not a register,
+    # not dont_touch already, and loads no net over its limits
+    set free [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst isDoNotTouch] || [dict exists $registers $name] || [[$inst getMaster] getType] ne "CORE"} {
+            continue
+        }
+        set loads_over 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [dict exists $over [[$iterm getNet] getName]]} {
+                set loads_over 1
+            }
+        }
+        if {!$loads_over} {
+            dict set free $name $inst
+        }
+    }
+
+    set marked {}
+    set nets 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE"} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {[$net getSigType] ni {SIGNAL RESET SCAN}} {
+                continue
+            }
+            set slack [get_property [sta_pin_of $iterm] slack_max]
+            if {![string is double -strict $slack] || $slack >= $threshold} {
+                continue
+            }
+            incr nets
+            foreach member [$net getITerms] {
+                set cell [$member getInst]
+                if {[dict exists $free [$cell getName]] && ![$cell isDoNotTouch]} {
+                    $cell setDoNotTouch 1
+                    lappend marked $cell
+                }
+            }
+        }
+    }
+    puts "flow: $nets nets under $threshold ns of setup slack, [llength $marked] of their cells dont_touch for\
+        repair_design, [dict size $over] nets over their limits left free"
+    return $marked
+}
+
+proc repair_design {args} {
+    set marked [dict create]
+    foreach inst [mark_critical_cells $::critical_slack] {
+        dict set marked [$inst getName] $inst
+    }
+    for {set attempt 1} {$attempt <= 20} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {stock_repair_design {*}$args} message]
+        set output [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        set freed 0
+        if {[regexp {RSZ-3006\]\s.*for net (\S+)} $output -> name] && [set net [[ord::get_db_block] findNet $name]] ne "NULL"} {
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[dict exists $marked [$inst getName]]} {
+                    $inst setDoNotTouch 0
+                    dict unset marked [$inst getName]
+                    incr freed
+                }
+            }
+        }
+        if {$freed == 0 || $attempt == 20} {
+            dict for {name inst} $marked {
+                $inst setDoNotTouch 0
+            }
+            puts "flow: repair_design stopped with the marks ($message), repeated without them"
+            stock_repair_design {*}$args
+            return
+        }
+        puts "flow: repair_design stopped on a buffer for $name, its $freed marked cells freed and repair repeated"
+    }
+    dict for {name inst} $marked {
+        $inst setDoNotTouch 0
+    }
+}
+
 # Repair the shift mode
 # Shift times rst_n and ring_rst_n as inputs of their own clock, so the reset
 # synchronizers' first stage has a removal check there that the functional mode
