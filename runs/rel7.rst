@@ -70,7 +70,100 @@ Post-route stage
 
 Started at 06:41 UTC. Its repair step brought setup from -0.837 ns to +0.070 ns at ss on estimates for the changed
 nets, with no transition pin and 2 capacitance pins left (rel6: -0.526 to +0.014 ns, none left), and the shift
-session repaired hold in that mode (-0.670 to +0.332 ns at ss). On the flow's extraction of each route, settle
-round 1 read -0.483 ns at ss before its repair (+0.059 ns after, on estimates) and round 2 -0.436 ns (rel6's
-rounds: -0.457, -0.628, -0.059 and -0.011 ns). Round 2's route and the rounds after it were still running when this
-record was written, at 08:12 UTC.
+session repaired hold in that mode (-0.670 to +0.332 ns at ss). On the flow's extraction of each route, the settle
+rounds read before their repairs (after them, on estimates for the changed nets)::
+
+    round 1  -0.483 ns  (+0.059)   2 added, 3 resized, 2 moved, 19 nets rerouted
+    round 2  -0.436 ns  (+0.012)   6 added, 6 resized, 4 moved, 35 nets rerouted
+    round 3  -0.079 ns  (+0.050)   4 resized, 4 moved, 13 nets rerouted
+    round 4  -0.053 ns             see below
+
+(rel6's rounds: -0.457, -0.628, -0.059 and -0.011 ns). In round 4 setup repair took the worst path from -0.053 to
++0.050 ns by swapping the input pins of two cells and changed no cell, and the step, which counted only added,
+resized, moved and removed cells, wrote "needs no change" and left the route at -0.053 ns. Commit 7de3a2f counts
+the nets whose pins changed as a change of the round. The stage was not run again from its start for it: round 4
+was run once more by hand at 7de3a2f on the same route (the same extraction, -0.053 ns), which swapped the pins on
+4 nets (+0.050 ns on estimates), and the route step routed them with no router violation. The hash files of the
+detailed route and post-route stages were then written as ``make`` computes them at 7de3a2f (the detailed route
+stage runs none of the changed procedures, and rounds 1 to 3 changed cells, so they count the same at 7de3a2f), and
+``make signoff FLOW_THREADS=12 SIGNOFF_CORES=7 ECO_THREADS=8`` went on from the finish stage at 09:20 UTC. The route
+of that last round is timed by sign-off alone.
+
+Finish and GDS
+--------------
+
+66 s and 18 s.
+
+Base sign-off
+-------------
+
+``signoff run -j 7 --record signoff/toa_engine.toml`` within ``make signoff`` (ended about 10:30 UTC): **SIGNOFF PASS,
+28 checks**. Setup +0.003 ns at ss (lane 3, ``point_weight[1]`` to ``sum_y_s_square[47]``, captured by a
+``sedfxtp_1`` with 0.879 ns of setup time), hold +0.039 ns at ff, no pin over its transition, capacitance or fanout limit
+in either mode at any corner, power 181.07 mW, static IR drop 0.58% on VDD
+(9.35 mV) and 0.58% on VSS, clock slew at tt 120.9 ps, port-register skew of ``clk`` 0.309 ns at ss, 173,515 logic
+cells, 1.86005e6 um2 of cells and 1.0276e7 um of wire. DRC (density not checked), routing, LVS and antennas pass.
+
+``make checks`` on the same layout: the four-state run, the scan shift, the hold-buffer area, the placement check
+and the npc.2 pair check pass; the clock check (``scripts/check_clock.tcl`` on ``final.odb`` with sign-off's ss
+extraction) fails on insertion alone::
+
+    check_clock: west           6250   2.948   3.294   3.549
+    check_clock: centre_south   2051   2.975   3.337   3.571
+    check_clock: centre_north   2276   3.008   3.351   3.576
+    check_clock: east_south     1800   3.023   3.266   3.449
+    check_clock: east_north     2015   2.989   3.274   3.577
+    check_clock: SRAM pins        14   3.004   3.159   3.564
+    check_clock: all           14392   2.948   3.303   3.577
+    check_clock: insertion 3.577 ns (limit 3.5), skew 0.628 ns (limit 0.7)
+
+Skew is met (rel6: 0.923 ns). Insertion is 77 ps over 3.5 ns and 37 ps over the 3.540 ns of rel4 and rel5 (rel6:
+3.816 ns). The routed clock now arrives where the tree stage put it on placement parasitics (3.576 ns): the detour
+round ``u_raw_mem`` is gone, and what is left is the depth of the tree itself, about 1.4 ns in the trunk and then
+three branch levels, a tap, a head and a leaf at ss.
+
+``make handoff REVISION=base HANDOFF_SPEF_DIR=build/signoff/toa_engine/parasitics FLOW_THREADS=4``: 483 s, every
+view passes its checks; the ``func`` model sessions read setup +0.003, +2.746 and +3.689 ns and hold +0.386, +0.122
+and +0.039 ns at ss, tt and ff, and the mean register arrival of ``clk`` is 2.897, 1.681 and 1.146 ns.
+
+ECO, first attempt (scripts of 7de3a2f)
+---------------------------------------
+
+The ECO ran beside the base's sign-off with 8 threads: shift step 433 s (no change), functional step 276 s, the
+route and settle step 8,240 s with four settle rounds. The functional step found 61 nets over the ECO's 1.0 ns
+transition limit on their routes, repeated 22 of them with 30 buffers and left the rest to ``repair_design``; it
+changed 80 added, 49 resized and 29 moved cells, with setup unchanged at +0.003 ns on estimates. The settle rounds
+read before their repairs (after them, on estimates)::
+
+    round 1  -0.059 ns  (+0.060)   84 added, 46 resized, 31 moved, 269 nets with changed pins
+    round 2  -0.070 ns  (+0.038)   8 added, 1 resized, 25 nets with changed pins
+    round 3  -0.006 ns  (+0.039)   1 resized and restored, 9 nets with changed pins
+    round 4  -0.061 ns  (+0.039)   7 nets with changed pins
+
+and the route of round 4 was left to sign-off. ``check_eco`` passed (309 of 210,931 instances, 0.15%; no hold
+buffer; longest move 7.78 um). ``signoff run -j 12 --record signoff/toa_engine_eco.toml``: **SIGNOFF FAIL, on
+slack alone** (28 checks passed): setup -0.006 ns at ss, one endpoint, lane 3's ``point_weight[2]`` to
+``sum_y_s_square[47]``; hold +0.020 ns at ff with the ECO's 60 ps. ``make checks-eco``: ``check_eco`` passes, and
+the clock check reads insertion 3.580 ns and skew 0.631 ns.
+
+The cause, from OpenSTA on both databases with sign-off's ss extraction of each, through the same path: the path
+is 0.084 ns slower on the ECO, and 0.123 ns of that is one arc, gain5620's wire to ``g_lane[3].u_lane/_06105_``
+(0.434 ns on the base, 0.557 ns on the ECO). In the base, ``rebuffer14622``, a ``buf_2`` and the other load of that
+net (``net5610``), drove 1.01 ns at its output against the ECO's 1.0 ns. The functional step's ``repair_design`` sized
+it up to a ``buf_4``; that changed a pin of ``net5610``, so the whole net was freed and routed anew, and the new route
+took eight antenna diodes and the slower wire. Each settle round then swapped pins on that path, gained +0.04 ns on
+placement estimates of the nets it touched, and lost it on their new routes; rounds 3 and 4 moved between -0.006
+and -0.061 ns.
+
+Commit 4073ba1 keeps ``repair_design`` in the ECO's steps off every cell on a net with less than 0.15 ns of setup
+slack (those cells are dont_touch while it runs, and a miss at such a cell's output gets buffers on its output net).
+Its functional step, run alone on rel7's shift database before the run below, marked 1,420 cells on 577 nets, freed
+two of them when ``repair_design`` stopped on a buffer in front of one (RSZ-3006) and ran it again; ``rebuffer14622``
+kept its size, and its output net got a ``buf_8``.
+
+ECO, second attempt (scripts of 4073ba1)
+----------------------------------------
+
+``make eco-gds FLOW_THREADS=12`` in the same clone, from the shift step on, started at 15:19 UTC, then
+``signoff run -j 12 --record signoff/toa_engine_eco.toml`` and ``make checks-eco``. It was running when this
+record was written.

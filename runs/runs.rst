@@ -771,8 +771,7 @@ placement or global-route parasitics. Area counts cells, taps and SRAMs. Figures
      - clk at ss: 3.576 ns and skew 0.576 ns on placement parasitics, 3.650 ns and 0.676 ns on the global route
        (rel6's tree: 3.687 and 0.835 ns there)
    * - rel7 (e9b2230; 12 threads): rel6's placement, tree and route again for both revisions, rel7.rst
-     - global route with two repair rounds, then the detailed route (3,956 s, no router violation; the post-route
-       stage was running when this row was written)
+     - global route with two repair rounds, then the detailed route (3,956 s, no router violation)
      - -1.458 (lane 3's normalizing shift; -0.597 after the second repair round, before the antenna diodes)
      - -15.995
      - ss +0.384, ff -0.012
@@ -780,3 +779,30 @@ placement or global-route parasitics. Area counts cells, taps and SRAMs. Figures
      -
      - tree stage equal to the trial's: 3.576 ns, skew 0.576 ns; clock check on the detailed route with the flow's
        extraction: insertion 3.573 ns, skew 0.627 ns (rel6: 3.847 and 0.978 ns); setup there -0.837 ns
+   * - same, post-route stage with four settle rounds (round 4 run again by hand at 7de3a2f, which counts swapped
+       pins as a change), fill and GDS
+     - final, the flow's extraction with cut resistances
+     - -0.053 before round 4's pin swaps, +0.050 after them (estimates)
+     - 
+     - ss +0.386
+     - 
+     - no router violation
+     - settle rounds read -0.483, -0.436, -0.079 and -0.053 ns before their repairs; route of round 4's swaps untimed
+   * - same, make signoff: signoff run -j 7 --record on that final.odb, then make checks
+     - final, sign-off's extraction
+     - +0.003 (lane 3 point_weight[1] to sum_y_s_square[47])
+     - 0
+     - met (+0.039 at ff)
+     - 
+     - SIGNOFF PASS (28 checks); DRC, routing, LVS and antennas pass
+     - clock check: insertion 3.577 ns, skew 0.628 ns, so skew met and insertion missed; other own checks pass
+   * - same, ECO stages at 7de3a2f beside the base's sign-off (8 threads, four settle rounds), then signoff run -j 12
+       --record signoff/toa_engine_eco.toml and make checks-eco
+     - ECO, sign-off's extraction
+     - -0.006 (1 endpoint, lane 3 point_weight[2] to sum_y_s_square[47])
+     - -0.006
+     - met (+0.020 at ff with 60 ps)
+     - 
+     - SIGNOFF FAIL on slack alone (28 passed); DRC, routing, LVS and antennas pass
+     - settle rounds read -0.059, -0.070, -0.006 and -0.061 ns before their repairs; check_eco passes (309 of
+       210,931, 0.15%); clock check 3.580 ns, skew 0.631 ns; cause: a transition resize rerouted net5610

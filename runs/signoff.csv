@@ -1,32 +1,32 @@
 name,figure,value
 toa_engine,bench_cycles_per_reply,397
 toa_engine,bench_workload_start_ns,373345
-toa_engine,cell_area_um2,1.85873e+06
+toa_engine,cell_area_um2,1.86005e+06
 toa_engine,core_area_um2,6.74882e+06
 toa_engine,die_area_um2,6.8694e+06
 toa_engine,excepted_endpoints,320
 toa_engine,exceptions,12
-toa_engine,hold_slack_ns,0.032098
+toa_engine,hold_slack_ns,0.039049
 toa_engine,max_delays_ns,12.195
 toa_engine,period_ns,12.195
-toa_engine,power_mw,181.394
-toa_engine,setup_slack_ns,0.037985
+toa_engine,power_mw,181.067
+toa_engine,setup_slack_ns,0.00312
 toa_engine,synth_cells,178465
 toa_engine,timed_endpoints,81782
-toa_engine,wire_length_um,1.02525e+07
+toa_engine,wire_length_um,1.02765e+07
 toa_engine_eco,bench_cycles_per_reply,397
 toa_engine_eco,bench_workload_start_ns,373345
-toa_engine_eco,cell_area_um2,1.86271e+06
-toa_engine_eco,cells_touched,365
+toa_engine_eco,cell_area_um2,1.86367e+06
+toa_engine_eco,cells_touched,340
 toa_engine_eco,core_area_um2,6.74882e+06
 toa_engine_eco,die_area_um2,6.8694e+06
 toa_engine_eco,excepted_endpoints,320
 toa_engine_eco,exceptions,12
-toa_engine_eco,hold_slack_ns,0.020845
+toa_engine_eco,hold_slack_ns,0.01971
 toa_engine_eco,max_delays_ns,12.195
 toa_engine_eco,period_ns,12.195
-toa_engine_eco,power_mw,181.515
-toa_engine_eco,setup_slack_ns,0.00274
+toa_engine_eco,power_mw,181.184
+toa_engine_eco,setup_slack_ns,-0.006079
 toa_engine_eco,synth_cells,178465
 toa_engine_eco,timed_endpoints,81782
-toa_engine_eco,wire_length_um,1.02619e+07
+toa_engine_eco,wire_length_um,1.02911e+07

@@ -16,50 +16,46 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports, fields and regi
 interface bugs that commit f80b014 mends (a reply fitted from an earlier reply's window beats after a core reset or
 a malformed descriptor, and two ring packets sent back to back).
 
-**The current RTL (f80b014): both revisions are signed off, and the clock misses both of its targets.** Run rel6
-([runs/rel6.rst](runs/rel6.rst)) lays out f80b014 with the scripts of commit c669d6e. Its base gives SIGNOFF PASS
-(28 checks), and its ECO revision SIGNOFF PASS (29 checks) under the ECO's own limits file (60 ps of hold
-uncertainty and a 1.0 ns transition limit on every clock). The project's own checks all pass on both but the clock
-check: insertion 3.816 ns against 3.5 ns and skew 0.923 ns against 0.7 ns on the base, 3.815 and 0.924 ns on the
-ECO, which keeps the tree. The tree had moved a tap node into the strip between `u_win_mem_0` and the south core
-edge, and the router took the arm to it round the whole of `u_raw_mem`. Commit e9b2230 keeps the tree's nodes out of
-those strips and slows the earliest heads a second step; run rel7 ([runs/rel7.rst](runs/rel7.rst)) lays out both
-revisions again with it from rel6's placement. On rel7's detailed route the clock check reads insertion 3.573 ns and
-skew 0.627 ns with the flow's extraction (rel6's detailed route: 3.847 and 0.978 ns), so skew is met there and
-insertion is 73 ps over. rel7 was in its post-route stage at this writing, from -0.837 ns of setup on the detailed
-route (rel6: -0.526 ns); neither of its revisions is signed off yet.
+**The current RTL (f80b014): the base is signed off; the ECO revision is not yet, and the clock insertion misses
+its target.** Run rel7 ([runs/rel7.rst](runs/rel7.rst)) lays out f80b014 from the clock tree on with the scripts of
+commit 7de3a2f. Its base gives SIGNOFF PASS (28 checks). The project's clock check on sign-off's extraction reads
+skew 0.628 ns, within 0.7 ns, and insertion 3.577 ns against 3.5 ns; the routed clock arrives where the tree puts it
+on placement parasitics, so the miss is the depth of the tree (open items). The ECO revision of that base failed
+sign-off on setup alone (-0.006 ns at ss, one endpoint): the ECO's transition repair resized a load of a
+near-critical net, whose new route was 0.12 ns slower. Commit 4073ba1 keeps that repair off the cells of
+near-critical nets, and the ECO runs again with it on the same base.
 
-| target (specification) | base (rel6) | ECO (rel6) | status | run |
+| target (specification) | base (rel7) | ECO (rel7, 7de3a2f) | status | run |
 |---|---|---|---|---|
-| throughput, at most 400 cycles a reply | 397 (`bench_cycles_per_reply`) | same RTL | met | rel6 sign-off |
+| throughput, at most 400 cycles a reply | 397 (`bench_cycles_per_reply`) | same RTL | met | rel7 sign-off |
 | testbench, twelve runs from the specification | 16 of 16 items | same RTL | met | same |
-| coverage, 90% of lines and of branches | 100% and 99.9% (1 of 887 points left out, with its reason) | same RTL | met | same |
+| coverage, 90% of lines and of branches | 100% and 99.9% (1 of 693 branch points left, with its reason) | same RTL | met | same |
 | mutants, 85% of 30 and 70% of 20 | 96.7% and 95.0%, two survivors explained below | same RTL | met | same |
-| gate-level runs on the synthesized and final netlists | 24 of 24 | 24 of 24 | met | rel6 sign-offs |
+| gate-level runs on the synthesized and final netlists | 24 of 24 | 24 of 24 | met | rel7 sign-offs |
 | equivalence, synthesized against final netlist | 6 of 6 | 6 of 6, and ECO against base | met | same |
 | equivalence, RTL against final netlist | passes | passes | met | same |
-| four-state run, no unknown control output after reset | passes on the RTL through a Yosys `read_slang` conversion (13,896 samples, 0 failures) | same RTL | met | rel6, `scripts/xprop.py` |
-| scan shift through every chain of the final netlist | passes (nine chains, 3,612 shift cycles) | not run | met | rel6, `scripts/scan_shift.py` |
-| size, at most 525,000 logic cells (plan about 175,000) | 173,515 (buffers and ties aside) | 173,515 | met | rel6 sign-offs |
-| starting utilization 46% | 46.9%, placement check passes | placement passes | met | rel6, `scripts/check_placement.tcl` |
-| constraints (`sdc`, `constrained`, `exceptions`) | pass | pass | met | rel6 sign-offs |
-| setup at ss, 12.195 ns, 0.37 ns, 5% OCV (extracted) | +0.038 ns | +0.003 ns | met | same |
-| hold at every corner (extracted; ECO with 60 ps uncertainty) | met in both modes at every corner (+0.032 ns at ff) | met in both modes at every corner (+0.021 ns at ff) | met | same |
-| maximum transition 1.5 ns (ECO 1.0 ns) and capacitance, extracted | met at every corner in both modes | met at every corner in both modes (worst 0.101 ns at ss) | met | same |
-| clock insertion at most 3.5 ns, skew at most 0.7 ns (extracted, ss) | 3.816 ns (mean 3.338), skew 0.923 ns | the tree is frozen: 3.815 ns, skew 0.924 ns | missed | rel6, `scripts/check_clock.tcl` |
-| clock slew at tt at most 150 ps, port-register skew | pass (121.9 ps; 0.464 ns at ss) | pass (122.0 ps; 0.463 ns at ss) | met | rel6 sign-offs |
-| hold buffers under 8% of cell area | 0.07% in `final.odb` (130 buffers, 1,301 um2) | 4 ECO hold buffers, 40.0 um2 | met | rel6, `scripts/check_hold_area.tcl` and `scripts/check_eco.tcl` |
-| ECO: at most 4% of instances touched, moves of at most 10 um | | 371 of 210,645 (0.18%), largest move 9.62 um; sign-off's frozen table passes | met | rel6, `scripts/check_eco.tcl` |
-| global route without overflow | 0 after the first route; the repair rounds' overflows (2, then 1) cleared by the detailed router | | met | rel6 |
-| routing (no marker, open or short), LVS | pass | pass | met | rel6 sign-offs |
+| four-state run, no unknown control output after reset | passes on the RTL through a Yosys `read_slang` conversion (13,896 samples, 0 failures) | same RTL | met | rel7, `scripts/xprop.py` |
+| scan shift through every chain of the final netlist | passes (nine chains, 3,612 shift cycles) | not run | met | rel7, `scripts/scan_shift.py` |
+| size, at most 525,000 logic cells (plan about 175,000) | 173,515 (buffers and ties aside) | 173,515 | met | rel7 sign-offs |
+| starting utilization 46% | 46.9%, placement check passes | placement passes | met | rel7, `scripts/check_placement.tcl` |
+| constraints (`sdc`, `constrained`, `exceptions`) | pass | pass | met | rel7 sign-offs |
+| setup at ss, 12.195 ns, 0.37 ns, 5% OCV (extracted) | +0.003 ns | -0.006 ns (one endpoint) | base met, ECO missed | same |
+| hold at every corner (extracted; ECO with 60 ps uncertainty) | met in both modes at every corner (+0.039 ns at ff) | met in both modes at every corner (+0.020 ns at ff) | met | same |
+| maximum transition 1.5 ns (ECO 1.0 ns) and capacitance, extracted | met at every corner in both modes | met at every corner in both modes | met | same |
+| clock insertion at most 3.5 ns, skew at most 0.7 ns (extracted, ss) | 3.577 ns (mean 3.303), skew 0.628 ns | the tree is frozen: 3.580 ns, skew 0.631 ns | skew met, insertion missed | rel7, `scripts/check_clock.tcl` |
+| clock slew at tt at most 150 ps, port-register skew | pass (120.9 ps; 0.309 ns at ss) | pass | met | rel7 sign-offs |
+| hold buffers under 8% of cell area | 0.06% in `final.odb` (118 buffers, 1,181 um2) | no ECO hold buffer | met | rel7, `scripts/check_hold_area.tcl` and `scripts/check_eco.tcl` |
+| ECO: at most 4% of instances touched, moves of at most 10 um | | 309 of 210,931 (0.15%), largest move 7.78 um; sign-off's frozen table passes | met | rel7, `scripts/check_eco.tcl` |
+| global route without overflow | 0 after the first route; the repair rounds' overflows (8, then 10) cleared by the detailed router | | met | rel7 |
+| routing (no marker, open or short), LVS | pass | pass | met | rel7 sign-offs |
 | antennas | pass | pass | met | same |
 | DRC | pass (density not checked) | pass (density not checked) | met | same |
-| power and static IR drop within 3% per rail | power passes (181.39 mW); drop 0.59% (9.37 mV) | power passes (181.52 mW); drop 0.59% (9.38 mV) | met | same |
+| power and static IR drop within 3% per rail | power passes (181.07 mW); drop 0.58% (9.35 mV) | power passes (181.18 mW) | met | same |
 
-Figures: `signoff run -j 7 --record signoff/toa_engine.toml` and `make checks` on rel6's base, in a clone moved to
-c669d6e whose detailed route was kept from 5ddb6fd, since no later commit changes what that stage runs; then `make
-eco-gds`, `signoff run -j 12 --record signoff/toa_engine_eco.toml` and `make checks-eco` on that base's ECO in the
-same clone. Hand-off views of both revisions pass their checks (doc/integration.rst); `signoff run --release` has not
+Figures: `signoff run -j 7 --record signoff/toa_engine.toml` and `make checks` within `make signoff` on rel7's base,
+in a clone at 7de3a2f whose last post-route settle round was run by hand at that commit (runs/rel7.rst); then the
+ECO stages, `signoff run -j 12 --record signoff/toa_engine_eco.toml` and `make checks-eco` on that base's ECO in
+the same clone. Hand-off views of the base pass their checks (doc/integration.rst); `signoff run --release` has not
 passed on f80b014, so no release is declared on it. Every open item stands in
 [signoff/pending](signoff/pending) with its figure; figures on the SRAM rest on its typical-only timing view and
 are estimates. How the flow came to its present form is in the run records ([runs/runs.rst](runs/runs.rst)) and
@@ -76,9 +72,9 @@ tests showed: capture matches a window beat only against descriptors transferred
 and drops beats while it holds no descriptor, with two detector rules under Window stream in the interface, and the
 ring node leaves a cycle between two packets passed on back to back.
 
-![Final layout of run rel6's signed-off base (f80b014, c669d6e): the SRAM rows along the south and north edges, signal and clock wires between them](runs/rel6_routed.png)
+![Final layout of run rel7's signed-off base (f80b014, 7de3a2f): the SRAM rows along the south and north edges, signal and clock wires between them](runs/rel7_routed.png)
 
-The mutant draw of sign-off leaves two survivors (runs r1, r5, r7 and rel6). The ring request that is never reset is the one that the commit message of
+The mutant draw of sign-off leaves two survivors (runs r1, r5, r7, rel6 and rel7). The ring request that is never reset is the one that the commit message of
 9039a08 explains (it differs only for a ring reset within one clk period of the request). The other inverts bit 4
 of the constant `i + 1` in one arm of the bit-length function that normalizes a lane's template sum
 (`rtl/toa_fit_solve.sv`, `shift_template`). In sign-off's mutated netlist that arm is selected by bit 44 of the sum
