@@ -27,11 +27,11 @@ off. On run r8's database (commit a2301cc) and two threads the target took 8 min
 and its timing models differ from rel3's by at most 0.45 ps in any arc, so the base figures below hold for both runs. Run rel3's ECO model
 sessions read setup +0.066 ns at ss and hold +0.299, +0.062 and +0.001 ns at ss, tt and ff in ``func`` mode, with
 its 60 ps of hold uncertainty; run rel4's ECO views took 423 s, passed every check, and their model sessions read
-setup +0.050 ns at ss and hold +0.309, +0.069 and +0.011 ns. Run rel6 (f80b014's RTL, scripts of c669d6e) built
-the base's views with sign-off's parasitics in 382 s; every view passed its checks, the pins lie on the same edges
-(103 west, 66 east, 40 south), and the ``func`` model sessions read setup +0.038, +2.500 and +3.480 ns and hold
-+0.293, +0.107 and +0.030 ns at ss, tt and ff; its ECO revision's views took 461 s, passed every check, and their
-model sessions read setup +0.003 ns at ss and hold +0.271, +0.088 and +0.009 ns with the 60 ps. The tables below keep rel3's and rel4's figures (the RTL before
+setup +0.050 ns at ss and hold +0.309, +0.069 and +0.011 ns. Run rel7 (f80b014's RTL, scripts of 7de3a2f) built
+the base's views with sign-off's parasitics in 483 s; every view passed its checks, the pins lie on the same edges
+(103 west, 66 east, 40 south), and the ``func`` model sessions read setup +0.003, +2.746 and +3.689 ns and hold
++0.386, +0.122 and +0.039 ns at ss, tt and ff, with a mean register arrival of ``clk`` of 2.897, 1.681 and 1.146 ns.
+Its ECO revision's views have not been built yet. The tables below keep rel3's and rel4's figures (the RTL before
 f80b014), since no release has been built on the current RTL.
 
 .. list-table::
