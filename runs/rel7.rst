@@ -164,6 +164,33 @@ kept its size, and its output net got a ``buf_8``.
 ECO, second attempt (scripts of 4073ba1)
 ----------------------------------------
 
-``make eco-gds FLOW_THREADS=12`` in the same clone, from the shift step on, started at 15:19 UTC, then
-``signoff run -j 12 --record signoff/toa_engine_eco.toml`` and ``make checks-eco``. It was running when this
-record was written.
+``make eco-gds FLOW_THREADS=12`` in the same clone, alone on the machine, from the shift step on (started 15:19
+UTC): shift step 464 s (no change), functional step 394 s, route and settle step 5,815 s with four settle rounds.
+The functional step marked 1,420 cells on 577 nets, freed two of them after RSZ-3006 and changed 82 added, 47
+resized and 28 moved cells; ``rebuffer14622`` kept its size. The settle rounds read before their repairs (after
+them, on estimates)::
+
+    round 1  -0.002 ns  (+0.005)   84 added, 44 resized, 30 moved, 260 nets with changed pins
+    round 2  -0.020 ns  (+0.012)   11 added, 2 resized, 32 nets with changed pins
+    round 3  -0.055 ns  (+0.054)   1 resized and restored, 9 nets with changed pins
+    round 4  -0.000 ns  (+0.042)   7 nets with changed pins
+
+so the route after the functional step read -0.002 ns where the first attempt's read -0.059 ns. ``check_eco``
+passed (304 of 210,931 instances, 0.14%; no hold buffer; longest move 7.78 um). ``signoff run -j 12 --record
+signoff/toa_engine_eco.toml`` (17:10 to 18:14 UTC): **SIGNOFF FAIL, on slack alone** (28 checks passed): setup
+-0.056 ns at ss, one endpoint, lane 3's ``point_weight[1]`` to ``sum_y_s_square[47]``, the base's worst path (+0.003
+ns there); hold +0.020 ns at ff with the ECO's 60 ps, no pin over the ECO's 1.0 ns transition limit, 181.2 mW, IR
+drop 0.58%. ``make checks-eco``: ``check_eco`` passes, and the clock check reads insertion 3.577 ns and skew 0.628
+ns.
+
+The cause, from OpenSTA through the same path on both databases with each sign-off's ss extraction: every arc is
+within 5 ps of the base's but three: ``_11987_`` is 0.010 ns faster, and the two slower ones are on the net ``g_lane[3].u_lane/_05410_``, which ``_11576_`` (a ``nand2_8``) drives to
+five loads over 260 fF of routed wire. A settle round swapped the inputs of its load ``_11598_`` (a ``nand4_4``), so
+that the net now enters at pin B in place of A; the net was routed anew (265 fF), ``_11576_`` took 0.024 ns longer
+and ``_11598_`` 0.041 ns longer. On the round's estimates the swap was a gain, since the rerouted net was timed on a
+Steiner estimate far below its routed 260 fF. In both attempts the path lost its margin where a repair changed a
+pin on one of its long routed nets: the first time by a resize for transition (now kept off such cells), the second
+time by setup repair's pin swaps in the settle rounds, which 4073ba1 does not restrain. Neither attempt's
+revision is signed off; the first one's -0.006 ns is the best figure of the ECO revision on f80b014.
+
+Not done in this run: the ECO's views (``make handoff REVISION=eco``), since the revision is not signed off.

@@ -806,3 +806,13 @@ placement or global-route parasitics. Area counts cells, taps and SRAMs. Figures
      - SIGNOFF FAIL on slack alone (28 passed); DRC, routing, LVS and antennas pass
      - settle rounds read -0.059, -0.070, -0.006 and -0.061 ns before their repairs; check_eco passes (309 of
        210,931, 0.15%); clock check 3.580 ns, skew 0.631 ns; cause: a transition resize rerouted net5610
+   * - same base, ECO stages at 4073ba1 alone (12 threads, four settle rounds), then signoff run -j 12 --record
+       signoff/toa_engine_eco.toml and make checks-eco
+     - ECO, sign-off's extraction
+     - -0.056 (1 endpoint, lane 3 point_weight[1] to sum_y_s_square[47])
+     - -0.056
+     - met (+0.020 at ff with 60 ps)
+     - 
+     - SIGNOFF FAIL on slack alone (28 passed); DRC, routing, LVS and antennas pass
+     - settle rounds read -0.002, -0.020, -0.055 and -0.000 ns before their repairs; check_eco passes (304 of
+       210,931, 0.14%); clock check 3.577 ns, skew 0.628 ns; cause: a settle pin swap rerouted _05410_

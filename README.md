@@ -16,16 +16,16 @@ The specification is in [doc/spec.rst](doc/spec.rst), the ports, fields and regi
 interface bugs that commit f80b014 mends (a reply fitted from an earlier reply's window beats after a core reset or
 a malformed descriptor, and two ring packets sent back to back).
 
-**The current RTL (f80b014): the base is signed off; the ECO revision is not yet, and the clock insertion misses
-its target.** Run rel7 ([runs/rel7.rst](runs/rel7.rst)) lays out f80b014 from the clock tree on with the scripts of
-commit 7de3a2f. Its base gives SIGNOFF PASS (28 checks). The project's clock check on sign-off's extraction reads
+**The current RTL (f80b014): the base is signed off; the ECO revision is not, and the clock insertion misses its
+target.** Run rel7 ([runs/rel7.rst](runs/rel7.rst)) lays out f80b014 from the clock tree on. Its base, with the
+scripts of commit 7de3a2f, gives SIGNOFF PASS (28 checks). The project's clock check on sign-off's extraction reads
 skew 0.628 ns, within 0.7 ns, and insertion 3.577 ns against 3.5 ns; the routed clock arrives where the tree puts it
-on placement parasitics, so the miss is the depth of the tree (open items). The ECO revision of that base failed
-sign-off on setup alone (-0.006 ns at ss, one endpoint): the ECO's transition repair resized a load of a
-near-critical net, whose new route was 0.12 ns slower. Commit 4073ba1 keeps that repair off the cells of
-near-critical nets, and the ECO runs again with it on the same base.
+on placement parasitics, so the miss is the depth of the tree (open items). The ECO revision of that base fails
+sign-off on setup alone, at lane 3's path to `sum_y_s_square[47]`, which has +0.003 ns on the base: -0.006 ns with
+the scripts of 7de3a2f and -0.056 ns with those of 4073ba1. Both times a repair changed a pin on one of the path's
+long routed nets, whose new route came out slower than the repair's estimate (open items).
 
-| target (specification) | base (rel7) | ECO (rel7, 7de3a2f) | status | run |
+| target (specification) | base (rel7, 7de3a2f) | ECO (rel7, 4073ba1) | status | run |
 |---|---|---|---|---|
 | throughput, at most 400 cycles a reply | 397 (`bench_cycles_per_reply`) | same RTL | met | rel7 sign-off |
 | testbench, twelve runs from the specification | 16 of 16 items | same RTL | met | same |
@@ -39,27 +39,27 @@ near-critical nets, and the ECO runs again with it on the same base.
 | size, at most 525,000 logic cells (plan about 175,000) | 173,515 (buffers and ties aside) | 173,515 | met | rel7 sign-offs |
 | starting utilization 46% | 46.9%, placement check passes | placement passes | met | rel7, `scripts/check_placement.tcl` |
 | constraints (`sdc`, `constrained`, `exceptions`) | pass | pass | met | rel7 sign-offs |
-| setup at ss, 12.195 ns, 0.37 ns, 5% OCV (extracted) | +0.003 ns | -0.006 ns (one endpoint) | base met, ECO missed | same |
+| setup at ss, 12.195 ns, 0.37 ns, 5% OCV (extracted) | +0.003 ns | -0.056 ns, one endpoint (7de3a2f: -0.006 ns) | base met, ECO missed | same |
 | hold at every corner (extracted; ECO with 60 ps uncertainty) | met in both modes at every corner (+0.039 ns at ff) | met in both modes at every corner (+0.020 ns at ff) | met | same |
 | maximum transition 1.5 ns (ECO 1.0 ns) and capacitance, extracted | met at every corner in both modes | met at every corner in both modes | met | same |
-| clock insertion at most 3.5 ns, skew at most 0.7 ns (extracted, ss) | 3.577 ns (mean 3.303), skew 0.628 ns | the tree is frozen: 3.580 ns, skew 0.631 ns | skew met, insertion missed | rel7, `scripts/check_clock.tcl` |
-| clock slew at tt at most 150 ps, port-register skew | pass (120.9 ps; 0.309 ns at ss) | pass | met | rel7 sign-offs |
+| clock insertion at most 3.5 ns, skew at most 0.7 ns (extracted, ss) | 3.577 ns (mean 3.303), skew 0.628 ns | the tree is frozen: 3.577 ns, skew 0.628 ns | skew met, insertion missed | rel7, `scripts/check_clock.tcl` |
+| clock slew at tt at most 150 ps, port-register skew | pass (120.9 ps; 0.309 ns at ss) | pass (120.7 ps; 0.304 ns at ss) | met | rel7 sign-offs |
 | hold buffers under 8% of cell area | 0.06% in `final.odb` (118 buffers, 1,181 um2) | no ECO hold buffer | met | rel7, `scripts/check_hold_area.tcl` and `scripts/check_eco.tcl` |
-| ECO: at most 4% of instances touched, moves of at most 10 um | | 309 of 210,931 (0.15%), largest move 7.78 um; sign-off's frozen table passes | met | rel7, `scripts/check_eco.tcl` |
+| ECO: at most 4% of instances touched, moves of at most 10 um | | 304 of 210,931 (0.14%), largest move 7.78 um; sign-off's frozen table passes | met | rel7, `scripts/check_eco.tcl` |
 | global route without overflow | 0 after the first route; the repair rounds' overflows (8, then 10) cleared by the detailed router | | met | rel7 |
 | routing (no marker, open or short), LVS | pass | pass | met | rel7 sign-offs |
 | antennas | pass | pass | met | same |
 | DRC | pass (density not checked) | pass (density not checked) | met | same |
-| power and static IR drop within 3% per rail | power passes (181.07 mW); drop 0.58% (9.35 mV) | power passes (181.18 mW) | met | same |
+| power and static IR drop within 3% per rail | power passes (181.07 mW); drop 0.58% (9.35 mV) | power passes (181.2 mW); drop 0.58% (9.36 mV) | met | same |
 
 Figures: `signoff run -j 7 --record signoff/toa_engine.toml` and `make checks` within `make signoff` on rel7's base,
-in a clone at 7de3a2f whose last post-route settle round was run by hand at that commit (runs/rel7.rst); then the
-ECO stages, `signoff run -j 12 --record signoff/toa_engine_eco.toml` and `make checks-eco` on that base's ECO in
-the same clone. Hand-off views of the base pass their checks (doc/integration.rst); `signoff run --release` has not
-passed on f80b014, so no release is declared on it. Every open item stands in
-[signoff/pending](signoff/pending) with its figure; figures on the SRAM rest on its typical-only timing view and
-are estimates. How the flow came to its present form is in the run records ([runs/runs.rst](runs/runs.rst)) and
-the commit messages.
+in a clone at 7de3a2f whose last post-route settle round was run by hand at that commit (runs/rel7.rst); then, in
+the same clone at 4073ba1, `make eco-gds`, `signoff run -j 12 --record signoff/toa_engine_eco.toml` and `make
+checks-eco` on that base's ECO. Hand-off views of the base pass their checks (doc/integration.rst); the ECO's were
+not built, since it is not signed off. `signoff run --release` has not passed on f80b014, so no release is declared
+on it. Every open item stands in [signoff/pending](signoff/pending) with its figure; figures on the SRAM rest on its
+typical-only timing view and are estimates. How the flow came to its present form is in the run records
+([runs/runs.rst](runs/runs.rst)) and the commit messages.
 
 **RTL freeze** is declared at commit b35b479, with coverage at 100% of lines and 99.8% of branches in CI
 (`make ci`). From there on an RTL change needs a reason from a report, a review or a failing test, written in its
