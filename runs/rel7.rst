@@ -194,3 +194,15 @@ time by setup repair's pin swaps in the settle rounds, which 4073ba1 does not re
 revision is signed off; the first one's -0.006 ns is the best figure of the ECO revision on f80b014.
 
 Not done in this run: the ECO's views (``make handoff REVISION=eco``), since the revision is not signed off.
+
+ECO, third attempt (scripts of 1c466f8)
+---------------------------------------
+
+Commit 1c466f8 restrains setup repair in the ECO's settle rounds: it swaps no pins, and every cell on a net with
+less than 0.15 ns of setup slack and at least 100 um of routed wire is dont_touch while it runs. Its settle step, run
+alone with 4 threads on the second attempt's ``eco.odb`` (-0.056 ns on the flow's extraction, as at sign-off),
+marked 742 cells on 148 such nets, stopped once on a broken global route (RSZ-0074) and ran again without
+rebuffering, and resized 4 cells (2 of them restored), for -0.052 ns on estimates: on that database the cells of
+short nets hold little to win, so the restraint does not mend a loss once it is routed in. ``make eco-gds
+FLOW_THREADS=12`` from the shift step on, then ``signoff run -j 12 --record signoff/toa_engine_eco.toml`` and
+``make checks-eco``, started at 18:50 UTC in the same clone; it was running when this record was written.
