@@ -58,8 +58,7 @@ proc base_spef_files {} {
 set critical_slack 0.15
 rename repair_design stock_repair_design
 
-proc mark_critical_cells {threshold {min_length 0} {purpose repair_design}} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+proc mark_critical_cells {threshold} {
     set report $::stage_dir/eco_critical_limits.rpt
     report_check_types -max_slew -max_capacitance -violators > $report
     set over [dict create]
@@ -120,19 +119,6 @@ proc mark_critical_cells {threshold {min_length 0} {purpose repair_design}} {
             if {![string is double -strict $slack] || $slack >= $threshold} {
                 continue
             }
-            if {$min_length > 0} {
-                if {[$net getWire] eq "NULL"} {
-                    continue
-                }
-                set routed 0
-                foreach segment [lindex [route_segments [$net getWire]] 0] {
-                    lassign $segment x1 y1 x2 y2
-                    incr routed [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
-                }
-                if {$routed < $min_length * $dbu} {
-                    continue
-                }
-            }
             incr nets
             foreach member [$net getITerms] {
                 set cell [$member getInst]
@@ -143,12 +129,8 @@ proc mark_critical_cells {threshold {min_length 0} {purpose repair_design}} {
             }
         }
     }
-    set kind "nets"
-    if {$min_length > 0} {
-        set kind "nets of at least $min_length um of routed wire"
-    }
-    puts "flow: $nets $kind under $threshold ns of setup slack, [llength $marked] of their cells dont_touch for\
-        $purpose, [dict size $over] nets over their limits left free"
+    puts "flow: $nets nets under $threshold ns of setup slack, [llength $marked] of their cells dont_touch for\
+        repair_design, [dict size $over] nets over their limits left free"
     return $marked
 }
 
@@ -282,39 +264,7 @@ if {$step eq "route"} {
 # cells, rerouted 1,347 nets, and sign-off found 243 pins at up to 6.08 ns
 # (runs/rel2.rst): the nets that the settle step changes are routed once more
 # and not timed again, so a larger repair leaves more of them to chance.
-#
-# Setup repair here times the nets that it changes on placement estimates, which
-# lie far below the route of a long net. On run rel7's ECO with 4073ba1, a round
-# swapped the inputs of g_lane[3].u_lane/_11598_ (a nand4_4) for a gain on those
-# estimates; its 260 fF input net g_lane[3].u_lane/_05410_ was routed anew and cost
-# 0.065 ns in two arcs, and sign-off read -0.056 ns on the path to
-# sum_y_s_square[47] (runs/rel7.rst). So setup repair swaps no pins here, and every
-# cell on a net with less than critical_slack of setup slack and at least
-# long_net um of routed wire is dont_touch while it runs; it works on the cells
-# of short nets, whose estimates stay near their routes. Should it stop on a
-# marked load (RSZ-3006), the marks are taken off and it runs again.
-set long_net 100
 if {$step eq "settle"} {
-    rename repair_timing stock_repair_timing
-    proc repair_timing {args} {
-        if {"-setup" ni $args} {
-            return [stock_repair_timing {*}$args]
-        }
-        set marked [mark_critical_cells $::critical_slack $::long_net "setup repair"]
-        utl::teeStringBegin
-        set failed [catch {stock_repair_timing {*}$args} message]
-        set output [utl::teeStringEnd]
-        foreach inst $marked {
-            $inst setDoNotTouch 0
-        }
-        if {$failed} {
-            if {![string match "*RSZ-3006*" $output]} {
-                error $message
-            }
-            puts "flow: setup repair stopped with the marks ($message), repeated without them"
-            stock_repair_timing {*}$args
-        }
-    }
     exit [settle_routed eco $stage_dir/eco.odb $project_root/constraints/toa_engine_eco_func.sdc $corners \
-        0.05 $hold_margin 10 {-skip_gate_cloning -skip_pin_swap}]
+        0.05 $hold_margin 10 -skip_gate_cloning]
 }
