@@ -204,5 +204,12 @@ alone with 4 threads on the second attempt's ``eco.odb`` (-0.056 ns on the flow'
 marked 742 cells on 148 such nets, stopped once on a broken global route (RSZ-0074) and ran again without
 rebuffering, and resized 4 cells (2 of them restored), for -0.052 ns on estimates: on that database the cells of
 short nets hold little to win, so the restraint does not mend a loss once it is routed in. ``make eco-gds
-FLOW_THREADS=12`` from the shift step on, then ``signoff run -j 12 --record signoff/toa_engine_eco.toml`` and
-``make checks-eco``, started at 18:50 UTC in the same clone; it was running when this record was written.
+FLOW_THREADS=12`` from the shift step on started at 18:50 UTC in the same clone: shift step 383 s, functional step
+289 s, both as in the second attempt. The settle rounds read::
+
+    round 1  -0.002 ns  (+0.036)   85 added, 45 resized, 30 moved, 266 nets with changed pins; 737 cells marked
+    round 2  -0.321 ns  (+0.054)   TNS -1.440 ns, 15 pins over the 1.0 ns transition limit, 28 nets with changed pins
+
+Round 2's route read 0.30 ns worse than the second attempt's (-0.020 ns), so the run was stopped at 20:12 UTC, in
+that round's route, and commit c844ce9 takes the restraint out again; the ECO's scripts are 4073ba1's. Which change
+of round 1 cost the 0.3 ns was not traced before the stop.

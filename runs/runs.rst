@@ -816,3 +816,12 @@ placement or global-route parasitics. Area counts cells, taps and SRAMs. Figures
      - SIGNOFF FAIL on slack alone (28 passed); DRC, routing, LVS and antennas pass
      - settle rounds read -0.002, -0.020, -0.055 and -0.000 ns before their repairs; check_eco passes (304 of
        210,931, 0.14%); clock check 3.577 ns, skew 0.628 ns; cause: a settle pin swap rerouted _05410_
+   * - same base, ECO stages at 1c466f8 (settle setup repair without pin swaps, long near-critical nets' cells
+       dont_touch; 12 threads), stopped in settle round 2
+     - ECO, the flow's extraction with cut resistances
+     - -0.321 before round 2's repair (round 1: -0.002 before, +0.036 after on estimates)
+     - -1.440
+     - ss +0.364
+     -
+     - not signed off
+     - 15 pins over the 1.0 ns transition limit on round 2's extraction; the restraint was reverted (c844ce9)
