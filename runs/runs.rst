@@ -825,3 +825,11 @@ placement or global-route parasitics. Area counts cells, taps and SRAMs. Figures
      -
      - not signed off
      - 15 pins over the 1.0 ns transition limit on round 2's extraction; the restraint was reverted (c844ce9)
+   * - rel8 (6baaae2; 12 threads): clean rebuild of rel7's base from an empty build folder, rel8.rst
+     - global route with two repair rounds (7,206 s), then the detailed route
+     - -1.458 (as rel7)
+     - -15.995
+     - ss +0.384, ff -0.012
+     - as rel7
+     -
+     - every figure printed up to the global route repeats rel7's: tree 3.576 ns, skew 0.576 ns, setup -0.054 ns
