@@ -833,3 +833,21 @@ placement or global-route parasitics. Area counts cells, taps and SRAMs. Figures
      - as rel7
      -
      - every figure printed up to the global route repeats rel7's: tree 3.576 ns, skew 0.576 ns, setup -0.054 ns
+   * - same, detailed route (8,916 s) and the post-route stage's repair step; stage still running at the end of the
+       session
+     - post-route repair, the flow's extraction with cut resistances
+     - -0.837 on the detailed route, +0.070 after repair on estimates (as rel7)
+     - -3.386 on the detailed route
+     - ff +0.020 (as rel7)
+     -
+     - no router violation
+     - 125 transition and 11 capacitance pins on the detailed route, as rel7; no final layout from rel8 yet
+   * - settle round on a copy of rel8's droute.odb, scratch script, placement against global-route estimates
+     - one settle round's repairs
+     - +0.002 on placement estimates (87 nets changed)
+     -
+     -
+     -
+     -
+     - global-route source: SIGFPE in the detailed placer without its grid; with check_placement first,
+       repair_design stopped with RSZ-0074 (a two-pin net whose route reached one pin)
