@@ -23,7 +23,10 @@ skew 0.628 ns, within 0.7 ns, and insertion 3.577 ns against 3.5 ns; the routed 
 on placement parasitics, so the miss is the depth of the tree (open items). The ECO revision of that base fails
 sign-off on setup alone, at lane 3's path to `sum_y_s_square[47]`, which has +0.003 ns on the base: -0.006 ns with
 the scripts of 7de3a2f and -0.056 ns with those of 4073ba1. Both times a repair changed a pin on one of the path's
-long routed nets, whose new route came out slower than the repair's estimate (open items).
+long routed nets, whose new route came out slower than the repair's estimate (open items). Run rel8
+([runs/rel8.rst](runs/rel8.rst)), a clean rebuild of that base at 6baaae2, repeated rel7's figures up to the
+post-route stage's repair step and did not finish, so the figures below are those of rel7's layouts, the last
+finished ones (base at 7de3a2f, ECO at 4073ba1).
 
 | target (specification) | base (rel7, 7de3a2f) | ECO (rel7, 4073ba1) | status | run |
 |---|---|---|---|---|
