@@ -64,8 +64,14 @@ and once with the global-route source:
   extraction: the 16 nets were repeated as with placement, and ``repair_design`` then stopped with RSZ-0074 on
   ``g_lane[0].u_lane/u_model_mul/_0013_``, a two-pin net whose global route reached one of its pins.
 
-So the global-route source does not yet run through a settle round on a routed database: the loaded guides, or the
-incremental routes of the nets that the repeaters split, do not reach every pin, and ``repair_design`` has no
-fallback for that, where the flow's setup repair repeats without rebuffering after RSZ-0074. Not done: finding
-which of the two gives the broken route, the shift and functional steps on this source, and any ECO on it. The
+* Global-route source with ``check_placement -verbose`` first and without loading the stored guides: the same
+  16 nets were repeated, and ``repair_design`` stopped with RSZ-0074 on ``g_lane[1].u_lane/u_solve/_07201_``, a
+  five-pin net that no repair had touched: its route reached one of its pins.
+
+So the global-route source does not yet run through a settle round on a routed database. ``repair_design`` builds
+its buffer trees for any net over a limit from that net's global route, and on a routed database a net that no
+repair touched has either no global route (guides not loaded) or its stored guides, which can miss a pin (guides
+loaded); it has no fallback for that, where the flow's setup repair repeats without rebuffering after RSZ-0074.
+Not done: timing only the setup and hold repairs on global routes and ``repair_design`` on placement, the shift and
+functional steps on this source, and any ECO on it. The
 ECO's scripts stay those of 4073ba1, and its setup miss stays open.
